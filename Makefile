@@ -29,7 +29,7 @@ export SIGNOFF_MODE = func
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
 COMMON = flow/common.tcl flow/config.mk $(SDC_FILE) $(TOOL_FILES) Makefile
 
-.PHONY: all synth floorplan pdn place check-floorplan equiv picture picture-final signoff power-points ci units signoff-bench signoff-early clean FORCE
+.PHONY: all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final signoff power-points ci units signoff-bench signoff-early clean FORCE
 .SECONDARY:
 all: place
 
@@ -123,6 +123,17 @@ include $(sort $(wildcard tests/unit/*/unit.mk))
 
 units: unit-sel unit-col unit-in unit-rd unit-cmb unit-seq
 
+# FEED POINTS
+# The sign-off configuration includes the feed points of the supplies, generated from the power grid.
+# feed-points writes them, and feed-points-check fails where the committed file differs from the grid.
+feed-points: $(RESULTS_DIR)/2_pdn.odb
+	python3 flow/feed_points.py $(RESULTS_DIR)/2_pdn.def $(CHIP_STRAP_PITCH) $(CHIP_VDD_FIRST) $(CHIP_VSS_FIRST) $(FEEDS_FILE)
+
+feed-points-check: $(RESULTS_DIR)/2_pdn.odb
+	python3 flow/feed_points.py $(RESULTS_DIR)/2_pdn.def $(CHIP_STRAP_PITCH) $(CHIP_VDD_FIRST) $(CHIP_VSS_FIRST) \
+	  $(BUILD_DIR)/feeds.toml
+	@cmp -s $(BUILD_DIR)/feeds.toml $(FEEDS_FILE) || { echo "feed-points: $(FEEDS_FILE) does not match the power grid"; exit 1; }
+
 # SIGN-OFF
 # Both runs judge only some checks, so SIGNOFF PARTIAL is the best verdict they give. Anything else,
 # and any failed check, fails the target.
@@ -154,6 +165,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
+	$(MAKE) feed-points-check
 
 # SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command in every mode and corner, then our own checks
@@ -163,6 +175,7 @@ SIGNOFF_FULL_OUT ?= build/signoff/hstx
 signoff: gds
 	@mkdir -p $(dir $(SIGNOFF_FULL_OUT))
 	@status=0; \
+	$(MAKE) --no-print-directory feed-points-check || status=1; \
 	signoff run signoff/hstx.toml -j $(THREADS) --out $(SIGNOFF_FULL_OUT) > $(SIGNOFF_FULL_OUT).log 2>&1 || status=1; \
 	tail -n 60 $(SIGNOFF_FULL_OUT).log; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v || status=1; \

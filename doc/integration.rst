@@ -47,7 +47,12 @@ bypassed and the memories are disabled.
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps. The chip's
-TopMetal2 straps cross them, and the IR-drop figure of the block is taken
-with feed points at those crossings. TopMetal2 is left entirely to the
-chip.
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide,
+with 30.24 um between straps of the same net. TopMetal2 is left entirely to
+the chip. We assume that the chip's TopMetal2 straps run east-west across
+the block, 200 um apart for each net, the first VDD strap 100 um and the
+first VSS strap 200 um above the block's south edge, with a via stack at
+every crossing of a strap of the same net. The IR-drop figure of the block
+is taken with feed points at exactly those crossings (810 for VDD and 728
+for VSS). A chip grid with wider spacing must be checked again with its own
+feed points.

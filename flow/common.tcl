@@ -47,7 +47,9 @@ proc read_stage {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Mission mode is named, so that shift mode can be added beside it later without replacing it.
 proc read_constraints {} {
+  set_mode func
   read_sdc $::env(SDC_FILE)
   source $::env(RC_FILE)
 }

@@ -50,6 +50,14 @@ STRAP_M5_PITCH    = 15.12
 STRAP_TM1_WIDTH   = 2.2
 STRAP_TM1_PITCH   = 30.24
 
+# FEED POINTS
+# The chip's TopMetal2 straps that the integration notes assume: east-west, 200 um apart for each net,
+# the first of VDD 100 um and the first of VSS 200 um above the block's south edge.
+CHIP_STRAP_PITCH = 200
+CHIP_VDD_FIRST   = 100
+CHIP_VSS_FIRST   = 200
+FEEDS_FILE       = signoff/hstx.feeds.toml
+
 # SCAN
 # The clock of each chain, in chain order. The SDC times scan_in and scan_out by the same assignment.
 SCAN_CHAINS = 8

@@ -14,7 +14,21 @@ proc read_built_stage {corners} {
   read_db $::env(STAGE_IN)
   set ::clock_tree_built 1
   read_constraints
+  add_shift_mode $corners
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Shift mode is timed beside mission mode once the tree is built, so that hold repair also covers the
+# chains and the synchronizers' first stages, which the tester's one clock times across both trees.
+# Its scenes take the corner's name with _shift appended.
+proc add_shift_mode {corners} {
+  set ::env(SIGNOFF_MODE) shift
+  read_sdc -mode shift $::env(SDC_FILE)
+  set ::env(SIGNOFF_MODE) func
+  foreach corner $corners {
+    set name [string toupper $corner]
+    define_scene ${corner}_shift -mode shift -liberty [concat $::env(STD_LIB_$name) $::env(MACRO_LIBS_$name)]
+  }
 }
 
 proc write_timing_summary {file} {
@@ -28,9 +42,16 @@ proc write_timing_summary {file} {
   close $summary
 }
 
+# Setup paths at the slow corner in mission mode, hold paths in every scene.
 proc write_worst_paths {prefix} {
-  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 3 > ${prefix}_setup_paths.rpt
-  report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 \
-    > ${prefix}_hold_paths.rpt
+  set hold [open ${prefix}_hold_paths.rpt w]
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    puts $hold "SCENE $scene"
+    puts $hold [with_output_to_variable text {
+      report_checks -path_delay min -corner $scene -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3
+    }]
+  }
+  close $hold
 }

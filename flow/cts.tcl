@@ -33,9 +33,11 @@ report_cts -out_file $::env(REPORTS_DIR)/7_cts_tree.rpt
 # The SDC is read again with the tree built, so that port delays count from the mean arrival.
 set ::clock_tree_built 1
 read_constraints
+add_shift_mode {slow fast}
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Hold is repaired in both modes at both corners.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

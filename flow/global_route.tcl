@@ -46,7 +46,7 @@ save_stage
 
 # JUDGEMENT
 # Detailed routing starts only from a global route without overflow and with setup in reach.
-set setup [worst_slack -max]
+set setup [worst_slack -max -corner slow]
 if {$overflow > 0} {
   error "global route overflows at $overflow gcells, see $reports/8_congestion.rpt"
 }

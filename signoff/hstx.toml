@@ -1,4 +1,4 @@
-include = "signoff/hstx.limits.toml"
+include = ["signoff/hstx.limits.toml", "signoff/hstx.feeds.toml"]
 design = "design.json"
 
 # The power check runs the workload unless -D power_run names another run of the bench.
