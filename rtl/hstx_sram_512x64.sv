@@ -46,9 +46,21 @@ module hstx_sram_512x64 (
   );
 
   // READ REGISTER AT THE PIN EDGE
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_next;
+  logic read_clk;
+
+  always_comb read_next = en & ~we;
+
+  hstx_cg u_cg_read (
+    .clk         (clk),
+    .enable      (read_next ^ read_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) read_q <= 1'b0;
-    else        read_q <= en & ~we;
+    else        read_q <= read_next;
   end
 
   hstx_cg u_cg_data (
