@@ -40,6 +40,18 @@ module hstx_rd
 
   localparam logic [8:0] WRAP_SYM = 9'(TTI_SYMBOLS - READ_AHEAD);
 
+  // UNIT CLOCK
+  // Every gate below hangs on this one, whose enable is the OR of all their enables.
+  logic unit_clk;
+  logic unit_request;
+
+  hstx_cg u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_request),
+    .test_enable (scan_en),
+    .gclk        (unit_clk)
+  );
+
   // PASS START
   logic       pass_start;
   logic       wrap;
@@ -68,9 +80,13 @@ module hstx_rd
   logic [4:0] column;               // P(m div 16)
   logic       loading;              // pass for symbol 0
 
+  logic       pass_en;
+
+  assign pass_en = start;
+
   hstx_cg u_cg_pass (
-    .clk         (clk),
-    .enable      (start),
+    .clk         (unit_clk),
+    .enable      (pass_en),
     .test_enable (scan_en),
     .gclk        (pass_gclk)
   );
@@ -89,7 +105,19 @@ module hstx_rd
 
   // Set the read set at every pass, idle or not, so that it matches the
   // sequencer from the first pass after reset on and never meets a build.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic set_en;
+  logic set_gclk;
+
+  assign set_en = pass_start;
+
+  hstx_cg u_cg_set (
+    .clk         (unit_clk),
+    .enable      (set_en),
+    .test_enable (scan_en),
+    .gclk        (set_gclk)
+  );
+
+  always_ff @(posedge set_gclk or negedge rst_n) begin
     if (!rst_n)          read_set <= 1'b0;
     else if (pass_start) read_set <= seq_tti_set ^ wrap;
   end
@@ -98,9 +126,13 @@ module hstx_rd
   logic              switch_gclk;
   logic [BLOCKS-1:0] done_q;
 
+  logic              switch_en;
+
+  assign switch_en = seq_switch;
+
   hstx_cg u_cg_switch (
-    .clk         (clk),
-    .enable      (seq_switch),
+    .clk         (unit_clk),
+    .enable      (switch_en),
     .test_enable (scan_en),
     .gclk        (switch_gclk)
   );
@@ -125,9 +157,13 @@ module hstx_rd
   assign group_first = (slot[1:0] == 2'd0);
   assign step        = active & (~group_first | ~group_open | close_now);
 
+  logic       walk_en;
+
+  assign walk_en = start | step;
+
   hstx_cg u_cg_walk (
-    .clk         (clk),
-    .enable      (start | step),
+    .clk         (unit_clk),
+    .enable      (walk_en),
     .test_enable (scan_en),
     .gclk        (walk_gclk)
   );
@@ -175,21 +211,23 @@ module hstx_rd
   logic [CARRIERS-1:0] copy_mod64;
   logic [1:0]          copy_version [CARRIERS];
   logic [CARRIERS-1:0] copy_any;
+  logic [CARRIERS-1:0] copy_request;
 
   for (genvar c = 0; c < CARRIERS; c++) begin : g_copy
     hstx_rd_copy u_copy (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .shift      (loading & step & (carrier == c) & ~filler),
-      .in_on      (new_on),
-      .in_mod64   (new_mod64),
-      .in_version (new_version),
-      .slot       (code),
-      .on         (copy_on[c]),
-      .mod64      (copy_mod64[c]),
-      .version    (copy_version[c]),
-      .any_on     (copy_any[c])
+      .clk           (unit_clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .shift         (loading & step & (carrier == c) & ~filler),
+      .in_on         (new_on),
+      .in_mod64      (new_mod64),
+      .in_version    (new_version),
+      .slot          (code),
+      .on            (copy_on[c]),
+      .mod64         (copy_mod64[c]),
+      .version       (copy_version[c]),
+      .any_on        (copy_any[c]),
+      .clock_request (copy_request[c])
     );
   end
 
@@ -216,10 +254,18 @@ module hstx_rd
   // 15c + k
   assign code_index = slot - 6'(carrier);
 
+  logic       issue_en;
+  logic       request_en;
+  logic       group_en;
+
+  assign issue_en   = step & slot_on;
+  assign request_en = step | issue_valid;
+  assign group_en   = step & group_first;
+
   // the address and version hold over off slots, which read nothing
   hstx_cg u_cg_issue (
-    .clk         (clk),
-    .enable      (step & slot_on),
+    .clk         (unit_clk),
+    .enable      (issue_en),
     .test_enable (scan_en),
     .gclk        (issue_gclk)
   );
@@ -235,8 +281,8 @@ module hstx_rd
   end
 
   hstx_cg u_cg_request (
-    .clk         (clk),
-    .enable      (step | issue_valid),
+    .clk         (unit_clk),
+    .enable      (request_en),
     .test_enable (scan_en),
     .gclk        (request_gclk)
   );
@@ -252,8 +298,8 @@ module hstx_rd
   end
 
   hstx_cg u_cg_group (
-    .clk         (clk),
-    .enable      (step & group_first),
+    .clk         (unit_clk),
+    .enable      (group_en),
     .test_enable (scan_en),
     .gclk        (group_gclk)
   );
@@ -279,10 +325,15 @@ module hstx_rd
   logic       data_on;
   logic       data_mod64;
   logic [1:0] data_version;
+  logic       access_en;
+  logic       data_en;
+
+  assign access_en = issue_valid | access_valid;
+  assign data_en   = access_valid | data_valid;
 
   hstx_cg u_cg_access (
-    .clk         (clk),
-    .enable      (issue_valid | access_valid),
+    .clk         (unit_clk),
+    .enable      (access_en),
     .test_enable (scan_en),
     .gclk        (access_gclk)
   );
@@ -302,8 +353,8 @@ module hstx_rd
   end
 
   hstx_cg u_cg_data (
-    .clk         (clk),
-    .enable      (access_valid | data_valid),
+    .clk         (unit_clk),
+    .enable      (data_en),
     .test_enable (scan_en),
     .gclk        (data_gclk)
   );
@@ -347,10 +398,14 @@ module hstx_rd
   logic       group_any;
   logic       group_end;
   logic       group_hit;
+  logic       landing_en;
+  logic [3:0] byte_en;
+
+  assign landing_en = data_valid;
 
   hstx_cg u_cg_landing (
-    .clk         (clk),
-    .enable      (data_valid),
+    .clk         (unit_clk),
+    .enable      (landing_en),
     .test_enable (scan_en),
     .gclk        (landing_gclk)
   );
@@ -369,9 +424,11 @@ module hstx_rd
     logic       byte_gclk;
     logic [7:0] value;
 
+    assign byte_en[j] = data_valid & (position == j);
+
     hstx_cg u_cg_byte (
-      .clk         (clk),
-      .enable      (data_valid & (position == j)),
+      .clk         (unit_clk),
+      .enable      (byte_en[j]),
       .test_enable (scan_en),
       .gclk        (byte_gclk)
     );
@@ -390,19 +447,45 @@ module hstx_rd
   assign group_hit = group_any | data_on;
   assign close_now = (win_req & win_gnt) | (group_end & ~group_hit);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic win_en;
+  logic win_gclk;
+  logic open_en;
+  logic open_gclk;
+
+  assign win_en  = (group_end & group_hit) | win_gnt;
+  assign open_en = (step & group_first) | close_now;
+
+  hstx_cg u_cg_win (
+    .clk         (unit_clk),
+    .enable      (win_en),
+    .test_enable (scan_en),
+    .gclk        (win_gclk)
+  );
+
+  hstx_cg u_cg_open (
+    .clk         (unit_clk),
+    .enable      (open_en),
+    .test_enable (scan_en),
+    .gclk        (open_gclk)
+  );
+
+  always_ff @(posedge win_gclk or negedge rst_n) begin
     if (!rst_n)                      win_req <= 1'b0;
     else if (group_end & group_hit)  win_req <= 1'b1;
     else if (win_gnt)                win_req <= 1'b0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge open_gclk or negedge rst_n) begin
     if (!rst_n)                      group_open <= 1'b0;
     else if (step & group_first)     group_open <= 1'b1;
     else if (close_now)              group_open <= 1'b0;
   end
 
   assign win_addr = {word, group_carrier, group_index};
+
+  // UNIT CLOCK REQUEST
+  assign unit_request = |{pass_en, set_en, switch_en, walk_en, copy_request, issue_en, request_en,
+                          group_en, access_en, data_en, landing_en, byte_en, win_en, open_en};
 
   // CHECKS
   // a pass must end before the next symbol period starts

@@ -13,7 +13,8 @@ module hstx_rd_copy
   output logic       on,
   output logic       mod64,
   output logic [1:0] version,
-  output logic       any_on
+  output logic       any_on,
+  output logic       clock_request  // enable of the gate below, for the unit gate
 );
 
   // REGISTERS
@@ -22,6 +23,8 @@ module hstx_rd_copy
   logic [SLOTS-1:0] mod64_q;
   logic [SLOTS-1:0] version0_q;
   logic [SLOTS-1:0] version1_q;
+
+  assign clock_request = shift;
 
   hstx_cg u_cg (
     .clk         (clk),
