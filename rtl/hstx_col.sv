@@ -34,13 +34,38 @@ module hstx_col
 
   assign flush = commit | abort;
 
+  // UNIT CLOCK
+  // Every gate below hangs on this one, whose enable is the OR of all their enables.
+  logic unit_clk;
+  logic unit_request;
+
+  hstx_cg u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_request),
+    .test_enable (scan_en),
+    .gclk        (unit_clk)
+  );
+
   // BUILD SET
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic set_en;
+  logic set_clk;
+
+  assign set_en = commit;
+
+  hstx_cg u_cg_set (
+    .clk         (unit_clk),
+    .enable      (set_en),
+    .test_enable (scan_en),
+    .gclk        (set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) build_set <= 1'b0;
     else if (commit) build_set <= ~tti_set;
   end
 
   // SEQUENCER
+  logic             seq_request;
   logic             go;
   logic             pat_valid;
   logic [LANES-1:0] pat_sys;
@@ -58,7 +83,7 @@ module hstx_col
   logic             grp_last;
 
   hstx_col_seq u_seq (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .flush         (flush),
@@ -79,7 +104,8 @@ module hstx_col
     .grp_mod64     (grp_mod64),
     .grp_block     (grp_block),
     .grp_block_end (grp_block_end),
-    .grp_last      (grp_last)
+    .grp_last      (grp_last),
+    .clock_request (seq_request)
   );
 
   // STAGING READS
@@ -107,16 +133,37 @@ module hstx_col
     else stg_addr = addr_p1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [2:0] issued_next;
+  logic [2:0] landing_next;
+  logic       read_en;
+  logic       read_clk;
+
+  always_comb begin
+    if (flush) begin
+      issued_next  = '0;
+      landing_next = '0;
+    end else begin
+      issued_next  = {grant_p2, grant_p1, grant_sys};
+      landing_next = issued_q;
+    end
+  end
+
+  assign read_en = {issued_next, landing_next} != {issued_q, landing_q};
+
+  hstx_cg u_cg_read (
+    .clk         (unit_clk),
+    .enable      (read_en),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       issued_q  <= '0;
       landing_q <= '0;
-    end else if (flush) begin
-      issued_q  <= '0;
-      landing_q <= '0;
     end else begin
-      issued_q  <= {grant_p2, grant_p1, grant_sys};
-      landing_q <= issued_q;
+      issued_q  <= issued_next;
+      landing_q <= landing_next;
     end
   end
 
@@ -127,6 +174,7 @@ module hstx_col
   logic [LANES-1:0]     sys_bits;
   logic [PAR_LANES-1:0] p1_bits;
   logic [PAR_LANES-1:0] p2_bits;
+  logic [2:0]           stream_request;   // parity 2, parity 1, systematic
 
   assign go = pat_valid & ready_sys & ready_p1 & ready_p2;
 
@@ -136,22 +184,23 @@ module hstx_col
     .AW        (8),
     .BASE      (9'(STG_SYS_BASE))
   ) u_sys (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .flush     (flush),
-    .wp        (wp_sys),
-    .rp        (rp_sys),
-    .want      (want_sys),
-    .grant     (grant_sys),
-    .addr      (addr_sys),
-    .land      (landing_q[0]),
-    .din       (stg_dout),
-    .go        (go),
-    .take      (pat_take_sys),
-    .block_end (pat_block_end),
-    .ready     (ready_sys),
-    .bits      (sys_bits)
+    .clk           (unit_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .flush         (flush),
+    .wp            (wp_sys),
+    .rp            (rp_sys),
+    .want          (want_sys),
+    .grant         (grant_sys),
+    .addr          (addr_sys),
+    .land          (landing_q[0]),
+    .din           (stg_dout),
+    .go            (go),
+    .take          (pat_take_sys),
+    .block_end     (pat_block_end),
+    .ready         (ready_sys),
+    .bits          (sys_bits),
+    .clock_request (stream_request[0])
   );
 
   hstx_col_stream #(
@@ -160,22 +209,23 @@ module hstx_col
     .AW        (7),
     .BASE      (9'(STG_P1_BASE))
   ) u_p1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .flush     (flush),
-    .wp        (wp_p1),
-    .rp        (rp_p1),
-    .want      (want_p1),
-    .grant     (grant_p1),
-    .addr      (addr_p1),
-    .land      (landing_q[1]),
-    .din       (stg_dout),
-    .go        (go),
-    .take      (pat_take_p1),
-    .block_end (pat_block_end),
-    .ready     (ready_p1),
-    .bits      (p1_bits)
+    .clk           (unit_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .flush         (flush),
+    .wp            (wp_p1),
+    .rp            (rp_p1),
+    .want          (want_p1),
+    .grant         (grant_p1),
+    .addr          (addr_p1),
+    .land          (landing_q[1]),
+    .din           (stg_dout),
+    .go            (go),
+    .take          (pat_take_p1),
+    .block_end     (pat_block_end),
+    .ready         (ready_p1),
+    .bits          (p1_bits),
+    .clock_request (stream_request[1])
   );
 
   hstx_col_stream #(
@@ -184,40 +234,43 @@ module hstx_col
     .AW        (7),
     .BASE      (9'(STG_P2_BASE))
   ) u_p2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .flush     (flush),
-    .wp        (wp_p2),
-    .rp        (rp_p2),
-    .want      (want_p2),
-    .grant     (grant_p2),
-    .addr      (addr_p2),
-    .land      (landing_q[2]),
-    .din       (stg_dout),
-    .go        (go),
-    .take      (pat_take_p2),
-    .block_end (pat_block_end),
-    .ready     (ready_p2),
-    .bits      (p2_bits)
+    .clk           (unit_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .flush         (flush),
+    .wp            (wp_p2),
+    .rp            (rp_p2),
+    .want          (want_p2),
+    .grant         (grant_p2),
+    .addr          (addr_p2),
+    .land          (landing_q[2]),
+    .din           (stg_dout),
+    .go            (go),
+    .take          (pat_take_p2),
+    .block_end     (pat_block_end),
+    .ready         (ready_p2),
+    .bits          (p2_bits),
+    .clock_request (stream_request[2])
   );
 
   // ASSEMBLY
   logic [59:0] word [3];
+  logic        pack_request;
 
   hstx_col_pack u_pack (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .go       (go),
-    .lane_sys (pat_sys),
-    .phase    (pat_phase),
-    .sys_bits (sys_bits),
-    .p1_bits  (p1_bits),
-    .p2_bits  (p2_bits),
-    .mod64    (grp_mod64),
-    .end_lane (grp_lane),
-    .word     (word)
+    .clk           (unit_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .go            (go),
+    .lane_sys      (pat_sys),
+    .phase         (pat_phase),
+    .sys_bits      (sys_bits),
+    .p1_bits       (p1_bits),
+    .p2_bits       (p2_bits),
+    .mod64         (grp_mod64),
+    .end_lane      (grp_lane),
+    .word          (word),
+    .clock_request (pack_request)
   );
 
   // TTI-BUFFER WRITES
@@ -225,11 +278,27 @@ module hstx_col
   // accumulator, which does not shift before that write has been taken.
   logic write_q;
   logic write;
+  logic write_next;
+  logic write_en;
+  logic write_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    if (flush) write_next = 1'b0;
+    else write_next = go & pat_group_end;
+  end
+
+  assign write_en = write_next != write_q;
+
+  hstx_cg u_cg_write (
+    .clk         (unit_clk),
+    .enable      (write_en),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) write_q <= 1'b0;
-    else if (flush) write_q <= 1'b0;
-    else write_q <= go & pat_group_end;
+    else write_q <= write_next;
   end
 
   assign write     = write_q & ~flush;
@@ -245,12 +314,14 @@ module hstx_col
   // COMPLETION
   logic finish;
   logic done_clk;
+  logic done_en;
 
-  assign finish = write & grp_block_end;
+  assign finish  = write & grp_block_end;
+  assign done_en = commit | finish;
 
   hstx_cg u_cg_done (
-    .clk         (clk),
-    .enable      (commit | finish),
+    .clk         (unit_clk),
+    .enable      (done_en),
     .test_enable (scan_en),
     .gclk        (done_clk)
   );
@@ -261,9 +332,28 @@ module hstx_col
     else blk_done[grp_block] <= 1'b1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic build_done_next;
+  logic build_done_en;
+  logic build_done_clk;
+
+  always_comb build_done_next = finish & grp_last;
+
+  assign build_done_en = build_done_next != build_done;
+
+  hstx_cg u_cg_build_done (
+    .clk         (unit_clk),
+    .enable      (build_done_en),
+    .test_enable (scan_en),
+    .gclk        (build_done_clk)
+  );
+
+  always_ff @(posedge build_done_clk or negedge rst_n) begin
     if (!rst_n) build_done <= 1'b0;
-    else build_done <= finish & grp_last;
+    else build_done <= build_done_next;
   end
+
+  // UNIT CLOCK REQUEST
+  assign unit_request = |{set_en, seq_request, read_en, stream_request, pack_request, write_en,
+                          done_en, build_done_en};
 
 endmodule

@@ -13,7 +13,8 @@ module hstx_col_pack
   input  logic [(LANES+1)/2-1:0]   p2_bits,
   input  logic                     mod64,       // of the group that ended
   input  logic [3:0]               end_lane,    // lane of its last bit
-  output logic [59:0]              word [3]
+  output logic [59:0]              word [3],
+  output logic                     clock_request
 );
 
   // A group ends on a lane whose count is a multiple of the greatest common
@@ -54,6 +55,8 @@ module hstx_col_pack
   // set by the lane of its last bit.
   logic [DEPTH-1:0] rows_q;
   logic             rows_clk;
+
+  assign clock_request = go;
 
   hstx_cg u_cg_rows (
     .clk         (clk),

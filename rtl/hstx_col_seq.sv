@@ -23,7 +23,8 @@ module hstx_col_seq
   output logic             grp_mod64,
   output logic [3:0]       grp_block,
   output logic             grp_block_end,
-  output logic             grp_last
+  output logic             grp_last,
+  output logic             clock_request
 );
 
   localparam logic [7:0] GROUP16 = 8'd120;   // bits of 30 columns
@@ -41,13 +42,15 @@ module hstx_col_seq
   logic [12:0] next_nc_q;
   logic        accept;
   logic        next_clk;
+  logic        next_en;
 
   assign blk_ready = ~next_valid_q & ~flush;
   assign accept    = blk_valid & blk_ready;
+  assign next_en   = accept;
 
   hstx_cg u_cg_next (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (next_en),
     .test_enable (scan_en),
     .gclk        (next_clk)
   );
@@ -83,24 +86,50 @@ module hstx_col_seq
   assign advance = active_q & (~pat_valid | go);
   assign load    = next_valid_q & (~active_q | (advance & block_end));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic next_valid_next;
+  logic active_next;
+  logic pat_valid_next;
+  logic control_en;
+  logic control_clk;
+
+  always_comb begin
+    next_valid_next = next_valid_q;
+    active_next     = active_q;
+    pat_valid_next  = pat_valid;
+    if (flush) begin
+      next_valid_next = 1'b0;
+      active_next     = 1'b0;
+      pat_valid_next  = 1'b0;
+    end else begin
+      if (accept) next_valid_next = 1'b1;
+      else if (load) next_valid_next = 1'b0;
+
+      if (load) active_next = 1'b1;
+      else if (advance & block_end) active_next = 1'b0;
+
+      if (advance) pat_valid_next = 1'b1;
+      else if (go) pat_valid_next = 1'b0;
+    end
+  end
+
+  assign control_en = {next_valid_next, active_next, pat_valid_next} != {next_valid_q, active_q, pat_valid};
+
+  hstx_cg u_cg_control (
+    .clk         (clk),
+    .enable      (control_en),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid_q <= 1'b0;
       active_q     <= 1'b0;
       pat_valid    <= 1'b0;
-    end else if (flush) begin
-      next_valid_q <= 1'b0;
-      active_q     <= 1'b0;
-      pat_valid    <= 1'b0;
     end else begin
-      if (accept) next_valid_q <= 1'b1;
-      else if (load) next_valid_q <= 1'b0;
-
-      if (load) active_q <= 1'b1;
-      else if (advance & block_end) active_q <= 1'b0;
-
-      if (advance) pat_valid <= 1'b1;
-      else if (go) pat_valid <= 1'b0;
+      next_valid_q <= next_valid_next;
+      active_q     <= active_next;
+      pat_valid    <= pat_valid_next;
     end
   end
 
@@ -110,10 +139,13 @@ module hstx_col_seq
   logic [3:0] block_q;
   logic       last_q;
   logic       param_clk;
+  logic       param_en;
+
+  assign param_en = load;
 
   hstx_cg u_cg_param (
     .clk         (clk),
-    .enable      (load),
+    .enable      (param_en),
     .test_enable (scan_en),
     .gclk        (param_clk)
   );
@@ -230,9 +262,13 @@ module hstx_col_seq
   assign group_next = group_end ? group_bit_q + 8'(LANES) - group_size : group_bit_q + 8'(LANES);
   assign start_code = {next_carrier_q, 4'd0} - 6'(next_carrier_q) + 6'(next_first_q);
 
+  logic state_en;
+
+  assign state_en = advance | load;
+
   hstx_cg u_cg_state (
     .clk         (clk),
-    .enable      (advance | load),
+    .enable      (state_en),
     .test_enable (scan_en),
     .gclk        (state_clk)
   );
@@ -267,10 +303,13 @@ module hstx_col_seq
 
   // PATTERN REGISTER
   logic pat_clk;
+  logic pat_en;
+
+  assign pat_en = advance;
 
   hstx_cg u_cg_pat (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (pat_en),
     .test_enable (scan_en),
     .gclk        (pat_clk)
   );
@@ -299,10 +338,13 @@ module hstx_col_seq
   // Held from the pattern of a group's end until its word is written, which is
   // safe because the next group ends at least 120 / LANES cycles later.
   logic grp_clk;
+  logic grp_en;
+
+  assign grp_en = advance & group_end;
 
   hstx_cg u_cg_grp (
     .clk         (clk),
-    .enable      (advance & group_end),
+    .enable      (grp_en),
     .test_enable (scan_en),
     .gclk        (grp_clk)
   );
@@ -324,6 +366,8 @@ module hstx_col_seq
       grp_last      <= last_q;
     end
   end
+
+  assign clock_request = |{next_en, control_en, param_en, state_en, pat_en, grp_en};
 
   // CHECKS
   // collection takes Nt,sys and Nt,p1 + Nt,p2 from Nr, Nc and the code count alone

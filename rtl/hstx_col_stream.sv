@@ -20,7 +20,8 @@ module hstx_col_stream #(
   input  logic [TAKE_BITS-1:0] take,
   input  logic                 block_end,
   output logic                 ready,       // the bits taken this cycle are held
-  output logic [BITS-1:0]      bits
+  output logic [BITS-1:0]      bits,
+  output logic                 clock_request
 );
 
   logic [1:0]  count_q;     // words held
@@ -32,13 +33,15 @@ module hstx_col_stream #(
 
   // READS
   logic rp_clk;
+  logic rp_en;
 
   assign want = (3'(count_q) + 3'(pending_q) < 3'd3) & (rp != wp);
   assign addr = {BASE[8:AW], rp[AW-1:0]};
+  assign rp_en = grant | flush;
 
   hstx_cg u_cg_rp (
     .clk         (clk),
-    .enable      (grant | flush),
+    .enable      (rp_en),
     .test_enable (scan_en),
     .gclk        (rp_clk)
   );
@@ -69,25 +72,49 @@ module hstx_col_stream #(
   assign land1    = land & (kept == 2'd1);
   assign land2    = land & (kept == 2'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [1:0] count_next;
+  logic [1:0] pending_next;
+  logic       count_en;
+  logic       count_clk;
+
+  always_comb begin
+    if (flush) begin
+      count_next   = '0;
+      pending_next = '0;
+    end else begin
+      count_next   = kept + 2'(land);
+      pending_next = pending_q + 2'(grant) - 2'(land);
+    end
+  end
+
+  assign count_en = {count_next, pending_next} != {count_q, pending_q};
+
+  hstx_cg u_cg_count (
+    .clk         (clk),
+    .enable      (count_en),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q   <= '0;
       pending_q <= '0;
-    end else if (flush) begin
-      count_q   <= '0;
-      pending_q <= '0;
     end else begin
-      count_q   <= kept + 2'(land);
-      pending_q <= pending_q + 2'(grant) - 2'(land);
+      count_q   <= count_next;
+      pending_q <= pending_next;
     end
   end
 
   // the padding after a block's last bit is dropped with its word
   logic offset_clk;
+  logic offset_en;
+
+  assign offset_en = go | flush;
 
   hstx_cg u_cg_offset (
     .clk         (clk),
-    .enable      (go | flush),
+    .enable      (offset_en),
     .test_enable (scan_en),
     .gclk        (offset_clk)
   );
@@ -102,24 +129,31 @@ module hstx_col_stream #(
   logic word0_clk;
   logic word1_clk;
   logic word2_clk;
+  logic word0_en;
+  logic word1_en;
+  logic word2_en;
+
+  assign word0_en = (pops != 2'd0) | land0;
+  assign word1_en = (pops != 2'd0) | land1;
+  assign word2_en = land2;
 
   hstx_cg u_cg_word0 (
     .clk         (clk),
-    .enable      ((pops != 2'd0) | land0),
+    .enable      (word0_en),
     .test_enable (scan_en),
     .gclk        (word0_clk)
   );
 
   hstx_cg u_cg_word1 (
     .clk         (clk),
-    .enable      ((pops != 2'd0) | land1),
+    .enable      (word1_en),
     .test_enable (scan_en),
     .gclk        (word1_clk)
   );
 
   hstx_cg u_cg_word2 (
     .clk         (clk),
-    .enable      (land2),
+    .enable      (word2_en),
     .test_enable (scan_en),
     .gclk        (word2_clk)
   );
@@ -141,6 +175,8 @@ module hstx_col_stream #(
     if (!rst_n) word2_q <= '0;
     else word2_q <= din;
   end
+
+  assign clock_request = |{rp_en, count_en, offset_en, word0_en, word1_en, word2_en};
 
   // EXTRACTION
   logic [63+BITS-1:0] window;
