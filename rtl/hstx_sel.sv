@@ -62,6 +62,18 @@ module hstx_sel
   localparam int JLAST  = 64 - PLAST;
   localparam bit STEP64 = (64 % W) != 0;
 
+  // UNIT CLOCK
+  // Every gate below hangs on this one, whose enable is the OR of all their enables.
+  logic unit_clk;
+  logic unit_request;
+
+  hstx_cg u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_request),
+    .test_enable (scan_en),
+    .gclk        (unit_clk)
+  );
+
   // BUILD CONTROL
   logic        open_q;
   logic        kill;                             // abort at the switch point
@@ -118,7 +130,19 @@ module hstx_sel
 
   assign setup_start = (start_q & first_found) | (switch_blk & after_found);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic control_en;
+  logic control_clk;
+
+  assign control_en = commit | kill | close | start_q | switch_blk;
+
+  hstx_cg u_cg_control (
+    .clk         (unit_clk),
+    .enable      (control_en),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_q <= 1'b0;
       start_q    <= 1'b0;
@@ -151,6 +175,7 @@ module hstx_sel
   end
 
   // SET-UP
+  logic         setup_request;
   logic [15:0]  set_nsys;
   logic [15:0]  set_np1;
   logic [15:0]  set_np2;
@@ -160,7 +185,7 @@ module hstx_sel
   block_info_t  set_info;
 
   hstx_sel_setup u_setup (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .start         (setup_start),
@@ -176,7 +201,8 @@ module hstx_sel
     .s             (set_s),
     .r             (set_r),
     .rep_blk       (set_rep),
-    .info          (set_info)
+    .info          (set_info),
+    .clock_request (setup_request)
   );
 
   // STREAM TABLES
@@ -192,6 +218,7 @@ module hstx_sel
   logic [2:0][15:0]        tbl_bits;
   logic [2:0][15:0]        tbl_sel;
   logic [2:0]              tbl_start;
+  logic                    table_request;
 
   assign tbl_bits[0] = set_nsys;
   assign tbl_bits[1] = set_np1;
@@ -207,45 +234,62 @@ module hstx_sel
     .QW     (QW),
     .STEP64 (STEP64)
   ) u_table (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .request  ({3{open_q & setup_ready}} & ~tbl_next),
-    .copy     (switch_blk),
-    .bits     (tbl_bits),
-    .sel      (tbl_sel),
-    .s        (set_s),
-    .r        (set_r),
-    .rep_blk  (set_rep),
-    .start    (tbl_start),
-    .busy     (tbl_run),
-    .rep      (tbl_rep),
-    .modulus  (tbl_mod),
-    .phi_init (tbl_phi),
-    .nt       (tbl_nt),
-    .thr      (tbl_thr),
-    .dq       (tbl_dq),
-    .roff     (tbl_roff),
-    .qoff     (tbl_qoff),
-    .r64      (tbl_r64)
+    .clk           (unit_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .request       ({3{open_q & setup_ready}} & ~tbl_next),
+    .copy          (switch_blk),
+    .bits          (tbl_bits),
+    .sel           (tbl_sel),
+    .s             (set_s),
+    .r             (set_r),
+    .rep_blk       (set_rep),
+    .start         (tbl_start),
+    .busy          (tbl_run),
+    .rep           (tbl_rep),
+    .modulus       (tbl_mod),
+    .phi_init      (tbl_phi),
+    .nt            (tbl_nt),
+    .thr           (tbl_thr),
+    .dq            (tbl_dq),
+    .roff          (tbl_roff),
+    .qoff          (tbl_qoff),
+    .r64           (tbl_r64),
+    .clock_request (table_request)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tbl_next <= '0;
-    end else if (clear_pipe | switch_blk) begin
-      tbl_next <= '0;
-    end else begin
-      tbl_next <= tbl_next | tbl_start;
-    end
+  logic [2:0] tbl_next_next;
+  logic       tbl_next_en;
+  logic       tbl_next_clk;
+
+  always_comb begin
+    if (clear_pipe | switch_blk) tbl_next_next = '0;
+    else                         tbl_next_next = tbl_next | tbl_start;
+  end
+
+  assign tbl_next_en = tbl_next_next != tbl_next;
+
+  hstx_cg u_cg_tbl_next (
+    .clk         (unit_clk),
+    .enable      (tbl_next_en),
+    .test_enable (scan_en),
+    .gclk        (tbl_next_clk)
+  );
+
+  always_ff @(posedge tbl_next_clk or negedge rst_n) begin
+    if (!rst_n) tbl_next <= '0;
+    else        tbl_next <= tbl_next_next;
   end
 
   // BLOCK RECORD
   logic rec_clk;
+  logic rec_en;
+
+  assign rec_en = switch_blk;
 
   hstx_cg u_cg_rec (
-    .clk         (clk),
-    .enable      (switch_blk),
+    .clk         (unit_clk),
+    .enable      (rec_en),
     .test_enable (scan_en),
     .gclk        (rec_clk)
   );
@@ -255,16 +299,30 @@ module hstx_sel
     else        blk_info <= set_info;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      blk_valid <= 1'b0;
-    end else if (clear_pipe) begin
-      blk_valid <= 1'b0;
-    end else if (switch_blk) begin
-      blk_valid <= 1'b1;
-    end else if (blk_ready) begin
-      blk_valid <= 1'b0;
-    end
+  // collection is ready at idle, so the gate opens on a change only
+  logic blk_valid_next;
+  logic blk_valid_en;
+  logic blk_valid_clk;
+
+  always_comb begin
+    if (clear_pipe)      blk_valid_next = 1'b0;
+    else if (switch_blk) blk_valid_next = 1'b1;
+    else if (blk_ready)  blk_valid_next = 1'b0;
+    else                 blk_valid_next = blk_valid;
+  end
+
+  assign blk_valid_en = blk_valid_next != blk_valid;
+
+  hstx_cg u_cg_blk_valid (
+    .clk         (unit_clk),
+    .enable      (blk_valid_en),
+    .test_enable (scan_en),
+    .gclk        (blk_valid_clk)
+  );
+
+  always_ff @(posedge blk_valid_clk or negedge rst_n) begin
+    if (!rst_n) blk_valid <= 1'b0;
+    else        blk_valid <= blk_valid_next;
   end
 
   // BURST DECISIONS
@@ -314,29 +372,52 @@ module hstx_sel
   assign take_word  = raw_valid & raw_ready & (raw_first ? first_take : next_take);
   assign drop_first = raw_valid & raw_ready & raw_first & ~first_take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  burst_t burst_next;
+  logic   ev_dropped_next;
+  logic   burst_en;
+  logic   burst_clk;
+
+  always_comb begin
+    burst_next      = burst;
+    ev_dropped_next = drop_first;
+    if (clear_pipe) begin
+      burst_next      = NONE;
+      ev_dropped_next = 1'b0;
+    end else if (raw_valid & raw_ready & raw_first) begin
+      burst_next = first_take ? TAKE : DROP;
+    end
+  end
+
+  assign burst_en = {burst_next, ev_dropped_next} != {burst, ev_dropped};
+
+  hstx_cg u_cg_burst (
+    .clk         (unit_clk),
+    .enable      (burst_en),
+    .test_enable (scan_en),
+    .gclk        (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge rst_n) begin
     if (!rst_n) begin
       burst      <= NONE;
       ev_dropped <= 1'b0;
-    end else if (clear_pipe) begin
-      burst      <= NONE;
-      ev_dropped <= 1'b0;
     end else begin
-      ev_dropped <= drop_first;
-      if (raw_valid & raw_ready & raw_first) begin
-        burst <= first_take ? TAKE : DROP;
-      end
+      burst      <= burst_next;
+      ev_dropped <= ev_dropped_next;
     end
   end
+
+  logic [2:0] expect_request;
 
   for (genvar x = 0; x < 3; x++) begin : g_expect
     logic ex_en;
     logic ex_clk;
 
     assign ex_en = clear_pipe | switch_blk | (take_word & (raw_stream == 2'(x)));
+    assign expect_request[x] = ex_en;
 
     hstx_cg u_cg_expect (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (ex_en),
       .test_enable (scan_en),
       .gclk        (ex_clk)
@@ -359,7 +440,7 @@ module hstx_sel
   logic s1_load;
 
   hstx_cg u_cg_ib (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (take_word),
     .test_enable (scan_en),
     .gclk        (ib_clk)
@@ -377,7 +458,19 @@ module hstx_sel
 
   assign ib_load = take_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ib_valid_en;
+  logic ib_valid_clk;
+
+  assign ib_valid_en = clear_pipe | ib_load | s1_load;
+
+  hstx_cg u_cg_ib_valid (
+    .clk         (unit_clk),
+    .enable      (ib_valid_en),
+    .test_enable (scan_en),
+    .gclk        (ib_valid_clk)
+  );
+
+  always_ff @(posedge ib_valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       ib_valid <= 1'b0;
     end else if (clear_pipe) begin
@@ -476,14 +569,14 @@ module hstx_sel
   assign s1_en = advance & (s1_valid | ib_valid);
 
   hstx_cg u_cg_s1 (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (s1_en),
     .test_enable (scan_en),
     .gclk        (s1_clk)
   );
 
   hstx_cg u_cg_word (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (s1_load),
     .test_enable (scan_en),
     .gclk        (word_clk)
@@ -525,17 +618,34 @@ module hstx_sel
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1_valid <= 1'b0;
-    end else if (clear_pipe) begin
-      s1_valid <= 1'b0;
-    end else if (advance) begin
-      s1_valid <= s1_load | (s1_valid & ~s1_done);
-    end
+  // advance is high at idle, so the gate opens on a change only
+  logic s1_valid_next;
+  logic s1_valid_en;
+  logic s1_valid_clk;
+
+  always_comb begin
+    if (clear_pipe)   s1_valid_next = 1'b0;
+    else if (advance) s1_valid_next = s1_load | (s1_valid & ~s1_done);
+    else              s1_valid_next = s1_valid;
+  end
+
+  assign s1_valid_en = s1_valid_next != s1_valid;
+
+  hstx_cg u_cg_s1_valid (
+    .clk         (unit_clk),
+    .enable      (s1_valid_en),
+    .test_enable (scan_en),
+    .gclk        (s1_valid_clk)
+  );
+
+  always_ff @(posedge s1_valid_clk or negedge rst_n) begin
+    if (!rst_n) s1_valid <= 1'b0;
+    else        s1_valid <= s1_valid_next;
   end
 
   // STREAM STATE
+  logic [2:0] state_request;
+
   for (genvar x = 0; x < 3; x++) begin : g_state
     logic st_en;
     logic st_clk;
@@ -543,9 +653,10 @@ module hstx_sel
 
     assign st_save = advance & s1_valid & s1_done & (s1_stream == 2'(x));
     assign st_en   = switch_blk | st_save;
+    assign state_request[x] = st_en;
 
     hstx_cg u_cg_state (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (st_en),
       .test_enable (scan_en),
       .gclk        (st_clk)
@@ -577,6 +688,7 @@ module hstx_sel
   logic [1:0]    sel_stream;
   logic [W-1:0]  sel_bits;
   logic [QW-1:0] sel_count;
+  logic          window_request;
 
   hstx_sel_window #(
     .W     (W),
@@ -585,37 +697,39 @@ module hstx_sel
     .QW    (QW),
     .JLAST (JLAST)
   ) u_window (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .advance    (advance),
-    .flush      (clear_pipe),
-    .in_valid   (s1_valid & ~s1_killed),
-    .in_stream  (s1_stream),
-    .in_rep     (s1_rep),
-    .in_bits    (s1_bits),
-    .in_phase   (s1_phase),
-    .in_pos     (s1_pos),
-    .in_wraps   (s1_wraps),
-    .in_part    (STEP64 & ~s1_rep & (s1_pos == 8'(PLAST))),
-    .in_redo    (s1_pos[7]),
-    .in_wend    (s1_rep & ~s1_adv),
-    .modulus    (tbl_mod),
-    .thr        (tbl_thr),
-    .dq         (tbl_dq),
-    .roff       (tbl_roff),
-    .qoff       (tbl_qoff),
-    .out_valid  (sel_valid),
-    .out_stream (sel_stream),
-    .out_bits   (sel_bits),
-    .out_count  (sel_count),
-    .busy       (win_busy)
+    .clk           (unit_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .advance       (advance),
+    .flush         (clear_pipe),
+    .in_valid      (s1_valid & ~s1_killed),
+    .in_stream     (s1_stream),
+    .in_rep        (s1_rep),
+    .in_bits       (s1_bits),
+    .in_phase      (s1_phase),
+    .in_pos        (s1_pos),
+    .in_wraps      (s1_wraps),
+    .in_part       (STEP64 & ~s1_rep & (s1_pos == 8'(PLAST))),
+    .in_redo       (s1_pos[7]),
+    .in_wend       (s1_rep & ~s1_adv),
+    .modulus       (tbl_mod),
+    .thr           (tbl_thr),
+    .dq            (tbl_dq),
+    .roff          (tbl_roff),
+    .qoff          (tbl_qoff),
+    .out_valid     (sel_valid),
+    .out_stream    (sel_stream),
+    .out_bits      (sel_bits),
+    .out_count     (sel_count),
+    .busy          (win_busy),
+    .clock_request (window_request)
   );
 
   // PACKING AND STAGING WRITES
   logic             pack_busy;
   logic [2:0][15:0] wp;
   logic [2:0][15:0] rp;
+  logic             pack_request;
 
   assign rp[0] = rp_sys;
   assign rp[1] = rp_p1;
@@ -625,26 +739,27 @@ module hstx_sel
     .W  (W),
     .QW (QW)
   ) u_pack (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .clear     (commit | kill),
-    .load      (switch_blk),
-    .nt        (tbl_nt),
-    .advance   (advance),
-    .in_valid  (sel_valid),
-    .in_stream (sel_stream),
-    .in_bits   (sel_bits),
-    .in_count  (sel_count),
-    .done      (done),
-    .full      (pack_full),
-    .busy      (pack_busy),
-    .stg_req   (stg_req),
-    .stg_gnt   (stg_gnt),
-    .stg_addr  (stg_addr),
-    .stg_data  (stg_data),
-    .wp        (wp),
-    .rp        (rp)
+    .clk           (unit_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .clear         (commit | kill),
+    .load          (switch_blk),
+    .nt            (tbl_nt),
+    .advance       (advance),
+    .in_valid      (sel_valid),
+    .in_stream     (sel_stream),
+    .in_bits       (sel_bits),
+    .in_count      (sel_count),
+    .done          (done),
+    .full          (pack_full),
+    .busy          (pack_busy),
+    .stg_req       (stg_req),
+    .stg_gnt       (stg_gnt),
+    .stg_addr      (stg_addr),
+    .stg_data      (stg_data),
+    .wp            (wp),
+    .rp            (rp),
+    .clock_request (pack_request)
   );
 
   assign wp_sys = wp[0];
@@ -652,6 +767,11 @@ module hstx_sel
   assign wp_p2  = wp[2];
 
   assign pipe_empty = ~ib_valid & ~s1_valid & ~win_busy & ~pack_busy;
+
+  // UNIT CLOCK REQUEST
+  assign unit_request = |{control_en, setup_request, table_request, tbl_next_en, rec_en, blk_valid_en,
+                          burst_en, expect_request, take_word, ib_valid_en, s1_en, s1_load,
+                          s1_valid_en, state_request, window_request, pack_request};
 
   // INVARIANTS
   a_buffer_free: assert property (@(posedge clk) disable iff (!rst_n) take_word |-> !ib_valid);

@@ -27,7 +27,8 @@ module hstx_sel_pack
   output logic [8:0]        stg_addr,
   output logic [63:0]       stg_data,
   output logic [2:0][15:0]  wp,
-  input  logic [2:0][15:0]  rp
+  input  logic [2:0][15:0]  rp,
+  output logic              clock_request
 );
 
   // INPUT REGISTER
@@ -59,14 +60,28 @@ module hstx_sel_pack
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-    end else if (clear) begin
-      p_valid <= 1'b0;
-    end else if (advance) begin
-      p_valid <= in_valid;
-    end
+  logic p_valid_next;
+  logic p_valid_en;
+  logic p_valid_clk;
+
+  always_comb begin
+    if (clear)        p_valid_next = 1'b0;
+    else if (advance) p_valid_next = in_valid;
+    else              p_valid_next = p_valid;
+  end
+
+  assign p_valid_en = p_valid_next != p_valid;
+
+  hstx_cg u_cg_valid (
+    .clk         (clk),
+    .enable      (p_valid_en),
+    .test_enable (scan_en),
+    .gclk        (p_valid_clk)
+  );
+
+  always_ff @(posedge p_valid_clk or negedge rst_n) begin
+    if (!rst_n) p_valid <= 1'b0;
+    else        p_valid <= p_valid_next;
   end
 
   // MERGE
@@ -134,6 +149,8 @@ module hstx_sel_pack
   assign flushing = flush_any & ~full & ~(take & word_out);
 
   // STREAM STATE
+  logic [2:0] stream_request;
+
   for (genvar x = 0; x < 3; x++) begin : g_stream
     logic st_en;
     logic st_clk;
@@ -143,6 +160,7 @@ module hstx_sel_pack
     assign st_take  = take & (p_stream == 2'(x));
     assign st_flush = flushing & (flush_stream == 2'(x));
     assign st_en    = clear | load | st_take | st_flush;
+    assign stream_request[x] = st_en;
 
     hstx_cg u_cg_stream (
       .clk         (clk),
@@ -203,6 +221,7 @@ module hstx_sel_pack
   logic [1:0][63:0]  q_data;
   logic              q_head;
   logic              q_tail;
+  logic [1:0]        entry_request;
 
   assign push        = (take & word_out) | flushing;
   assign push_stream = (take & word_out) ? p_stream : flush_stream;
@@ -213,6 +232,7 @@ module hstx_sel_pack
     logic e_clk;
 
     assign en = push & (q_tail == 1'(e));
+    assign entry_request[e] = en;
 
     hstx_cg u_cg_entry (
       .clk         (clk),
@@ -238,19 +258,42 @@ module hstx_sel_pack
     assign q_data[e]   = data_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [1:0] count_next;
+  logic       q_head_next;
+  logic       q_tail_next;
+  logic       queue_en;
+  logic       queue_clk;
+
+  always_comb begin
+    if (clear) begin
+      count_next  = '0;
+      q_head_next = 1'b0;
+      q_tail_next = 1'b0;
+    end else begin
+      count_next  = count + 2'(push) - 2'(pop);
+      q_head_next = q_head ^ pop;
+      q_tail_next = q_tail ^ push;
+    end
+  end
+
+  assign queue_en = {count_next, q_head_next, q_tail_next} != {count, q_head, q_tail};
+
+  hstx_cg u_cg_queue (
+    .clk         (clk),
+    .enable      (queue_en),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       count  <= '0;
       q_head <= 1'b0;
       q_tail <= 1'b0;
-    end else if (clear) begin
-      count  <= '0;
-      q_head <= 1'b0;
-      q_tail <= 1'b0;
     end else begin
-      count  <= count + 2'(push) - 2'(pop);
-      q_head <= q_head ^ pop;
-      q_tail <= q_tail ^ push;
+      count  <= count_next;
+      q_head <= q_head_next;
+      q_tail <= q_tail_next;
     end
   end
 
@@ -290,11 +333,14 @@ module hstx_sel_pack
   assign pop      = stg_req & stg_gnt;
 
   // WRITE COUNTS
+  logic [2:0] wp_request;
+
   for (genvar x = 0; x < 3; x++) begin : g_wp
     logic wp_en;
     logic wp_clk;
 
     assign wp_en = clear | (pop & (head_stream == 2'(x)));
+    assign wp_request[x] = wp_en;
 
     hstx_cg u_cg_wp (
       .clk         (clk),
@@ -313,5 +359,7 @@ module hstx_sel_pack
 
     assign wp[x] = wp_q;
   end
+
+  assign clock_request = |{p_en, p_valid_en, stream_request, entry_request, queue_en, wp_request};
 
 endmodule

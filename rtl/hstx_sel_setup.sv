@@ -18,7 +18,8 @@ module hstx_sel_setup
   output logic                    s,
   output logic                    r,
   output logic                    rep_blk,
-  output block_info_t             info
+  output block_info_t             info,
+  output logic                    clock_request
 );
 
   typedef enum logic [2:0] {
@@ -220,7 +221,19 @@ module hstx_sel_setup
   end
 
   // READY
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ready_en;
+  logic ready_clk;
+
+  assign ready_en = clear | start | consume | ((phase == ROWS) && (cnt == 4'd2));
+
+  hstx_cg u_cg_ready (
+    .clk         (clk),
+    .enable      (ready_en),
+    .test_enable (scan_en),
+    .gclk        (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else if (clear | start | consume) begin
@@ -229,6 +242,8 @@ module hstx_sel_setup
       ready <= 1'b1;
     end
   end
+
+  assign clock_request = |{start, run_en, ready_en};
 
   // BLOCK RECORD
   assign info.last    = last;

@@ -25,7 +25,8 @@ module hstx_sel_table #(
   output logic [2:0][SUB-1:0]      dq,          // wrap between bit i and i + 1
   output logic [2:0][NSUB*17-1:0]  roff,        // threshold of sub-window m + 1
   output logic [2:0][NSUB*QW-1:0]  qoff,        // wraps before sub-window m + 1
-  output logic [2:0][16:0]         r64          // threshold of the next word
+  output logic [2:0][16:0]         r64,         // threshold of the next word
+  output logic                     clock_request
 );
 
   // The phase runs in [0, M). Every table entry is held as a threshold
@@ -203,6 +204,11 @@ module hstx_sel_table #(
   end
 
   // TABLES OF THE THREE STREAMS
+  logic [2:0]                par_request;
+  logic [2:0]                copy_request;
+  logic [2:0][SUB-1:0]       thr_request;
+  logic [2:0][NOFF-1:0]      off_request;
+
   for (genvar x = 0; x < 3; x++) begin : g_stream
     logic mine;
     logic par_en;
@@ -210,6 +216,7 @@ module hstx_sel_table #(
 
     assign mine   = busy & (cur == 2'(x));
     assign par_en = mine & ((step == STEPW'(1)) | (step == STEPW'(2)));
+    assign par_request[x] = par_en;
 
     hstx_cg u_cg_par (
       .clk         (clk),
@@ -243,6 +250,8 @@ module hstx_sel_table #(
     logic        cur_rep_q;
     logic [16:0] cur_mod_q;
 
+    assign copy_request[x] = copy;
+
     hstx_cg u_cg_copy (
       .clk         (clk),
       .enable      (copy),
@@ -273,6 +282,7 @@ module hstx_sel_table #(
       logic        dq_q;
 
       assign thr_en = mine & (step == STEPW'(i + 3));
+      assign thr_request[x][i] = thr_en;
 
       hstx_cg u_cg_thr (
         .clk         (clk),
@@ -318,6 +328,7 @@ module hstx_sel_table #(
         logic off_clk;
 
         assign off_en = mine & (step == STEPW'(OFF_STEP));
+        assign off_request[x][m] = off_en;
 
         hstx_cg u_cg_off (
           .clk         (clk),
@@ -383,8 +394,12 @@ module hstx_sel_table #(
             assign r64[x] = '0;
           end
         end
+      end else begin : g_dropped
+        assign off_request[x][m] = 1'b0;
       end
     end
   end
+
+  assign clock_request = |{seq_en, par_request, copy_request, thr_request, off_request};
 
 endmodule

@@ -36,7 +36,8 @@ module hstx_sel_window #(
   output logic [1:0]                 out_stream,
   output logic [W-1:0]               out_bits,
   output logic [QW-1:0]              out_count,
-  output logic                       busy
+  output logic                       busy,
+  output logic                       clock_request
 );
 
   localparam int DW = $clog2(SUB + 1);
@@ -342,6 +343,7 @@ module hstx_sel_window #(
   // repeated: the outputs in_word the word run from 0 to s4_end; a window done
   // again on the next word skips those that its first pass gave
   logic [2:0][QW-1:0] skip;
+  logic [2:0]         skip_request;
 
   always_comb begin
     s4_end = s4_in_word[W-1] ? QW'(W) : '0;
@@ -360,6 +362,7 @@ module hstx_sel_window #(
     logic [QW-1:0] skip_q;
 
     assign skip_en = advance & s4_valid & s4_wend & (s4_stream == 2'(x));
+    assign skip_request[x] = skip_en;
 
     hstx_cg u_cg_skip (
       .clk         (clk),
@@ -390,22 +393,43 @@ module hstx_sel_window #(
   assign out_valid  = s4_valid;
 
   // VALID BITS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [2:0] valid_next;
+  logic       valid_en;
+  logic       valid_clk;
+
+  always_comb begin
+    if (flush) begin
+      valid_next = '0;
+    end else if (advance) begin
+      valid_next = {s3_valid, s2_valid, in_valid};
+    end else begin
+      valid_next = {s4_valid, s3_valid, s2_valid};
+    end
+  end
+
+  assign valid_en = valid_next != {s4_valid, s3_valid, s2_valid};
+
+  hstx_cg u_cg_valid (
+    .clk         (clk),
+    .enable      (valid_en),
+    .test_enable (scan_en),
+    .gclk        (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
-    end else if (flush) begin
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
-    end else if (advance) begin
-      s2_valid <= in_valid;
-      s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
+    end else begin
+      s2_valid <= valid_next[0];
+      s3_valid <= valid_next[1];
+      s4_valid <= valid_next[2];
     end
   end
 
   assign busy = s2_valid | s3_valid | s4_valid;
+
+  assign clock_request = |{s2_en, s3_en, s4_en, skip_request, valid_en};
 
 endmodule
