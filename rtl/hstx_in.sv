@@ -49,6 +49,28 @@ module hstx_in
   output logic [9:0]               raw_word
 );
 
+  // UNIT CLOCKS
+  // One gate a clock above every gate of the unit. The synchronizers and the reset handshake stay
+  // on the raw clocks, because their inputs come from the other domain.
+  logic unit_clk;
+  logic unit_request;
+  logic fab_unit_clk;
+  logic fab_unit_request;
+
+  hstx_cg u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_request),
+    .test_enable (scan_en),
+    .gclk        (unit_clk)
+  );
+
+  hstx_cg u_cg_unit_fab (
+    .clk         (fab_clk),
+    .enable      (fab_unit_request),
+    .test_enable (scan_en),
+    .gclk        (fab_unit_clk)
+  );
+
   // RESET HANDSHAKE
   logic fab_hold;
   logic fab_cut;
@@ -65,12 +87,24 @@ module hstx_in
   );
 
   // FRAMING
+  // The framer has no gate of its own, so its clock is gated here, on a taken word or a cut.
   logic        wr_en;
   logic [64:0] wr_data;
   logic        wr_full;
+  logic        frame_en;
+  logic        frame_clk;
+
+  assign frame_en = (fab_valid & fab_ready) | fab_cut;
+
+  hstx_cg u_cg_frame (
+    .clk         (fab_unit_clk),
+    .enable      (frame_en),
+    .test_enable (scan_en),
+    .gclk        (frame_clk)
+  );
 
   hstx_in_frame u_frame (
-    .fab_clk   (fab_clk),
+    .fab_clk   (frame_clk),
     .fab_rst_n (fab_rst_n),
     .fab_valid (fab_valid),
     .fab_data  (fab_data),
@@ -86,21 +120,27 @@ module hstx_in
   logic        head_valid;
   logic [64:0] head;
   logic        head_pop;
+  logic        fifo_fab_request;
+  logic        fifo_request;
 
   hstx_in_fifo u_fifo (
-    .fab_clk   (fab_clk),
-    .fab_rst_n (fab_rst_n),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .wr_flush  (fab_hold),
-    .wr_en     (wr_en),
-    .wr_data   (wr_data),
-    .wr_full   (wr_full),
-    .rd_flush  (clk_hold),
-    .rd_pop    (head_pop),
-    .rd_valid  (head_valid),
-    .rd_data   (head)
+    .fab_clk           (fab_clk),
+    .fab_rst_n         (fab_rst_n),
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .fab_unit_clk      (fab_unit_clk),
+    .unit_clk          (unit_clk),
+    .fab_clock_request (fifo_fab_request),
+    .clock_request     (fifo_request),
+    .wr_flush          (fab_hold),
+    .wr_en             (wr_en),
+    .wr_data           (wr_data),
+    .wr_full           (wr_full),
+    .rd_flush          (clk_hold),
+    .rd_pop            (head_pop),
+    .rd_valid          (head_valid),
+    .rd_data           (head)
   );
 
   // PARSER
@@ -112,9 +152,10 @@ module hstx_in
   logic                  ev_malformed;
   logic                  ev_dropped;
   logic [3:0]            flag_clear;
+  logic                  parse_request;
 
   hstx_in_parse u_parse (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .restart       (clk_hold),
@@ -146,14 +187,17 @@ module hstx_in
     .raw_carrier   (raw_carrier),
     .raw_user      (raw_user),
     .raw_stream    (raw_stream),
-    .raw_word      (raw_word)
+    .raw_word      (raw_word),
+    .clock_request (parse_request)
   );
 
   assign raw_data = head[63:0];
 
   // TABLE
+  logic table_request;
+
   hstx_in_table u_table (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .seq_subframe  (seq_subframe),
@@ -170,7 +214,8 @@ module hstx_in
     .nt_scr_code   (nt_scr_code),
     .nt_gain       (nt_gain),
     .nt_user_valid (nt_user_valid),
-    .nt_user       (nt_user)
+    .nt_user       (nt_user),
+    .clock_request (table_request)
   );
 
   // ERROR FLAGS
@@ -183,9 +228,24 @@ module hstx_in
   assign flag_set[FLAG_STROBE]    = ev_strobe;
   assign flag_set[FLAG_DROPPED]   = ev_dropped | ev_dropped_sel;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [3:0] flags_next;
+  logic       flags_en;
+  logic       flags_gclk;
+
+  always_comb flags_next = (flags_q & ~flag_clear) | flag_set;
+
+  assign flags_en = flags_next != flags_q;
+
+  hstx_cg u_cg_flags (
+    .clk         (unit_clk),
+    .enable      (flags_en),
+    .test_enable (scan_en),
+    .gclk        (flags_gclk)
+  );
+
+  always_ff @(posedge flags_gclk or negedge rst_n) begin
     if (!rst_n) flags_q <= 4'd0;
-    else        flags_q <= (flags_q & ~flag_clear) | flag_set;
+    else        flags_q <= flags_next;
   end
 
   // the flags are sticky levels, so each crosses on its own
@@ -197,5 +257,9 @@ module hstx_in
       .q     (fab_err[b])
     );
   end
+
+  // UNIT CLOCK REQUESTS
+  assign unit_request     = |{fifo_request, parse_request, table_request, flags_en};
+  assign fab_unit_request = |{fifo_fab_request, frame_en};
 
 endmodule

@@ -1,10 +1,14 @@
 // Sixteen-word asynchronous FIFO from the fabric clock to the main clock, with a registered head word.
 module hstx_in_fifo (
-  input  logic        fab_clk,
+  input  logic        fab_clk,          // synchronizers only
   input  logic        fab_rst_n,
-  input  logic        clk,
+  input  logic        clk,              // synchronizers only
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        fab_unit_clk,     // fab_clk after the unit gate
+  input  logic        unit_clk,         // clk after the unit gate
+  output logic        fab_clock_request,
+  output logic        clock_request,
 
   // write side, fab_clk
   input  logic        wr_flush,    // write pointer back to zero
@@ -32,9 +36,20 @@ module hstx_in_fifo (
   logic [64:0] mem [DEPTH];
 
   // WRITE POINTER
-  assign wr_bin_next = wr_bin_q + 5'd1;
+  logic wr_ptr_en;
+  logic wr_ptr_gclk;
 
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+  assign wr_bin_next = wr_bin_q + 5'd1;
+  assign wr_ptr_en   = wr_flush | wr_en;
+
+  hstx_cg u_cg_wr (
+    .clk         (fab_unit_clk),
+    .enable      (wr_ptr_en),
+    .test_enable (scan_en),
+    .gclk        (wr_ptr_gclk)
+  );
+
+  always_ff @(posedge wr_ptr_gclk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       wr_bin_q  <= '0;
       wr_gray_q <= '0;
@@ -51,13 +66,17 @@ module hstx_in_fifo (
   assign wr_full = (wr_gray_q == {~rd_gray_sync[4:3], rd_gray_sync[2:0]});
 
   // STORAGE
+  logic [DEPTH-1:0] entry_en;
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_gclk;
     logic [64:0] entry_q;
 
+    assign entry_en[i] = wr_en & (wr_bin_q[3:0] == i);
+
     hstx_cg u_cg (
-      .clk         (fab_clk),
-      .enable      (wr_en & (wr_bin_q[3:0] == i)),
+      .clk         (fab_unit_clk),
+      .enable      (entry_en[i]),
       .test_enable (scan_en),
       .gclk        (entry_gclk)
     );
@@ -93,12 +112,24 @@ module hstx_in_fifo (
   logic head_gclk;
   logic valid_q;
   logic [64:0] head_q;
+  logic rd_ptr_en;
+  logic rd_ptr_gclk;
 
   assign empty       = (rd_gray_q == wr_gray_sync);
   assign load        = (~valid_q | rd_pop) & ~empty & ~rd_flush;
   assign rd_bin_next = rd_bin_q + 5'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // valid_q can fall only on a pop
+  assign rd_ptr_en = rd_flush | load | rd_pop;
+
+  hstx_cg u_cg_rd (
+    .clk         (unit_clk),
+    .enable      (rd_ptr_en),
+    .test_enable (scan_en),
+    .gclk        (rd_ptr_gclk)
+  );
+
+  always_ff @(posedge rd_ptr_gclk or negedge rst_n) begin
     if (!rst_n) begin
       rd_bin_q  <= '0;
       rd_gray_q <= '0;
@@ -118,7 +149,7 @@ module hstx_in_fifo (
 
   // the entry is read only once the synchronized write pointer has passed it
   hstx_cg u_cg_head (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (load),
     .test_enable (scan_en),
     .gclk        (head_gclk)
@@ -131,6 +162,9 @@ module hstx_in_fifo (
 
   assign rd_valid = valid_q;
   assign rd_data  = head_q;
+
+  assign fab_clock_request = |{wr_ptr_en, entry_en};
+  assign clock_request     = |{rd_ptr_en, load};
 
   // CHECKS
   write_when_full: assert property (@(posedge fab_clk) disable iff (!fab_rst_n) wr_en |-> !wr_full);

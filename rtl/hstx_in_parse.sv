@@ -44,7 +44,8 @@ module hstx_in_parse
   output logic [1:0]               raw_carrier,
   output logic [1:0]               raw_user,
   output logic [1:0]               raw_stream,
-  output logic [9:0]               raw_word
+  output logic [9:0]               raw_word,
+  output logic                     clock_request
 );
 
   localparam logic [15:0] STREAM_MAX = 16'(NMAX);
@@ -179,7 +180,19 @@ module hstx_in_parse
   assign head_pop = (is_header & ~hdr_wait) | skip_word | carrier_word | user_final | (burst_word & raw_ready);
 
   // MODE
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic mode_en;
+  logic mode_gclk;
+
+  assign mode_en = restart | (is_header & ~hdr_wait) | abandon | carrier_word | user_check | user_final;
+
+  hstx_cg u_cg_mode (
+    .clk         (clk),
+    .enable      (mode_en),
+    .test_enable (scan_en),
+    .gclk        (mode_gclk)
+  );
+
+  always_ff @(posedge mode_gclk or negedge rst_n) begin
     if (!rst_n) begin
       mode_q <= SKIP;
       part_q <= 2'd0;
@@ -205,14 +218,17 @@ module hstx_in_parse
   end
 
   // PACKET TAG
+  logic       tag_en;
   logic       tag_gclk;
   logic [1:0] tag_carrier_q;
   logic [1:0] tag_user_q;
   logic [1:0] tag_stream_q;
 
+  assign tag_en = start_carrier | start_user | start_burst;
+
   hstx_cg u_cg_tag (
     .clk         (clk),
-    .enable      (start_carrier | start_user | start_burst),
+    .enable      (tag_en),
     .test_enable (scan_en),
     .gclk        (tag_gclk)
   );
@@ -296,13 +312,16 @@ module hstx_in_parse
   assign ev_dropped   = (hdr_late & type_burst) | (hdr_take & type_burst & stream_ok & ~build_ok);
 
   // BURST WORDS
+  logic       word_en;
   logic       word_gclk;
   logic [9:0] word_q;
   logic       first_q;
 
+  assign word_en = start_burst | (burst_word & raw_ready);
+
   hstx_cg u_cg_word (
     .clk         (clk),
-    .enable      (start_burst | (burst_word & raw_ready)),
+    .enable      (word_en),
     .test_enable (scan_en),
     .gclk        (word_gclk)
   );
@@ -312,7 +331,8 @@ module hstx_in_parse
     else        word_q <= start_burst ? pkt_start : word_q + 10'd1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // loaded on the word count's own condition, so it shares that gate
+  always_ff @(posedge word_gclk or negedge rst_n) begin
     if (!rst_n)                        first_q <= 1'b0;
     else if (start_burst)              first_q <= 1'b1;
     else if (burst_word && raw_ready)  first_q <= 1'b0;
@@ -324,6 +344,8 @@ module hstx_in_parse
   assign raw_user    = tag_user_q;
   assign raw_stream  = tag_stream_q;
   assign raw_word    = word_q;
+
+  assign clock_request = |{mode_en, tag_en, user_check, word_en};
 
   // CHECKS
   one_load: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({code_load, gain_load, user_load}));

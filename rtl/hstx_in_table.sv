@@ -22,7 +22,8 @@ module hstx_in_table
   output logic [CARRIERS*13-1:0]   nt_scr_code,
   output logic [CODES*12-1:0]      nt_gain,
   output logic [BLOCKS-1:0]        nt_user_valid,
-  output user_desc_t [BLOCKS-1:0]  nt_user
+  output user_desc_t [BLOCKS-1:0]  nt_user,
+  output logic                     clock_request
 );
 
   localparam int GAIN_WORDS = SLOTS / 5;
@@ -34,7 +35,19 @@ module hstx_in_table
 
   assign next_tti = (seq_subframe == 3'd4) ? 3'd0 : seq_subframe + 3'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic subframe_en;
+  logic subframe_gclk;
+
+  assign subframe_en = seq_clear;
+
+  hstx_cg u_cg_subframe (
+    .clk         (clk),
+    .enable      (subframe_en),
+    .test_enable (scan_en),
+    .gclk        (subframe_gclk)
+  );
+
+  always_ff @(posedge subframe_gclk or negedge rst_n) begin
     if (!rst_n)         nt_subframe <= 3'd0;
     else if (seq_clear) nt_subframe <= next_tti;
   end
@@ -46,17 +59,41 @@ module hstx_in_table
     assign car_set[c] = gain_load[GAIN_WORDS*c + GAIN_WORDS - 1];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [CARRIERS-1:0] car_valid_next;
+  logic [BLOCKS-1:0]   user_valid_next;
+  logic                committed_next;
+  logic                commit_next;
+  logic                valid_en;
+  logic                valid_gclk;
+
+  always_comb begin
+    car_valid_next  = (nt_car_valid & ~{CARRIERS{seq_clear}}) | car_set;
+    user_valid_next = (nt_user_valid & ~{BLOCKS{seq_clear}}) | user_load;
+    committed_next  = (nt_committed & ~seq_clear) | commit_load;
+    commit_next     = commit_load;
+  end
+
+  assign valid_en = {car_valid_next, user_valid_next, committed_next, commit_next}
+                 != {nt_car_valid, nt_user_valid, nt_committed, commit};
+
+  hstx_cg u_cg_valid (
+    .clk         (clk),
+    .enable      (valid_en),
+    .test_enable (scan_en),
+    .gclk        (valid_gclk)
+  );
+
+  always_ff @(posedge valid_gclk or negedge rst_n) begin
     if (!rst_n) begin
       nt_car_valid  <= '0;
       nt_user_valid <= '0;
       nt_committed  <= 1'b0;
       commit        <= 1'b0;
     end else begin
-      nt_car_valid  <= (nt_car_valid & ~{CARRIERS{seq_clear}}) | car_set;
-      nt_user_valid <= (nt_user_valid & ~{BLOCKS{seq_clear}}) | user_load;
-      nt_committed  <= (nt_committed & ~seq_clear) | commit_load;
-      commit        <= commit_load;
+      nt_car_valid  <= car_valid_next;
+      nt_user_valid <= user_valid_next;
+      nt_committed  <= committed_next;
+      commit        <= commit_next;
     end
   end
 
@@ -120,5 +157,7 @@ module hstx_in_table
 
     assign nt_user[b] = user_q;
   end
+
+  assign clock_request = |{subframe_en, valid_en, code_load, gain_load, user_load};
 
 endmodule
