@@ -50,8 +50,9 @@ module hstx_in
 );
 
   // UNIT CLOCKS
-  // One gate a clock above every gate of the unit. The synchronizers and the reset handshake stay
-  // on the raw clocks, because their inputs come from the other domain.
+  // One gate for each clock above every gate of the unit. Each must open on the OR of all enables
+  // of its side, because a gate left out of the OR would lose clock edges. The synchronizers and the
+  // reset handshake stay on the raw clocks, because their inputs come from the other domain.
   logic unit_clk;
   logic unit_request;
   logic fab_unit_clk;

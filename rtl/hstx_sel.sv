@@ -63,7 +63,8 @@ module hstx_sel
   localparam bit STEP64 = (64 % W) != 0;
 
   // UNIT CLOCK
-  // Every gate below hangs on this one, whose enable is the OR of all their enables.
+  // Every gate of the unit hangs on this one. Its enable must be the OR of all their enables,
+  // because a gate left out of the OR would lose clock edges.
   logic unit_clk;
   logic unit_request;
 
