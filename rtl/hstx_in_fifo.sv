@@ -1,8 +1,8 @@
 // Sixteen-word asynchronous FIFO from the fabric clock to the main clock, with a registered head word.
 module hstx_in_fifo (
-  input  logic        fab_clk,          // synchronizers only
+  input  logic        fab_clk,          // raw, for the synchronizers
   input  logic        fab_rst_n,
-  input  logic        clk,              // synchronizers only
+  input  logic        clk,              // raw, for the synchronizers
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        fab_unit_clk,     // fab_clk after the unit gate
