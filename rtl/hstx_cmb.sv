@@ -43,6 +43,10 @@ module hstx_cmb
   localparam logic [17:0] X_AHEAD = 18'h08050;     // x bits 4, 6, 15
   localparam logic [17:0] Y_AHEAD = 18'h0ff60;     // y bits 5, 6, 8 to 15
 
+  // CLOCKS
+  logic unit_gclk;       // first-level clock of all but the carriers
+  logic flag_gclk;       // control flags, clocked when one of them changes
+
   // PHASE
   // Every event of carrier c is placed by its distance to the carrier's tick
   // (phase 7c). A one-hot copy of the sequencer's phase is kept in flops, so
@@ -116,14 +120,14 @@ module hstx_cmb
   logic [BLOCKS-1:0]   live_user;
   logic [CARRIERS-1:0] live_car;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_gclk or negedge rst_n) begin
     if (!rst_n)          committed <= 1'b0;
     else if (seq_switch) committed <= 1'b0;
     else if (commit)     committed <= 1'b1;
   end
 
   hstx_cg u_cg_live (
-    .clk         (clk),
+    .clk         (unit_gclk),
     .enable      (seq_switch),
     .test_enable (scan_en),
     .gclk        (live_gclk)
@@ -145,21 +149,27 @@ module hstx_cmb
   // state from the jump generator. The jump still ends long before the TTI.
   logic                  defer;
   logic                  pending;
+  logic                  pending_next;
   logic                  jump_start;
   logic [CARRIERS*18-1:0] jump_x;
   logic [CARRIERS*18-1:0] frame_x;
   logic [CARRIERS-1:0]   jump_done;
+  logic                  jump_request;
+  logic [CARRIERS-1:0]   jump_car_request;
+  logic [CARRIERS-1:0]   carrier_gclk;
 
-  assign defer      = (seq_subframe == 3'd4) & (seq_chip[15] | frame_first);
-  assign jump_start = (commit | pending) & ~defer;
+  assign defer        = (seq_subframe == 3'd4) & (seq_chip[15] | frame_first);
+  assign jump_start   = (commit | pending) & ~defer;
+  assign pending_next = (pending | commit) & defer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_gclk or negedge rst_n) begin
     if (!rst_n) pending <= 1'b0;
-    else        pending <= (pending | commit) & defer;
+    else        pending <= pending_next;
   end
 
   hstx_cmb_jump u_jump (
-    .clk       (clk),
+    .clk       (unit_gclk),
+    .car_clk   (carrier_gclk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .start     (jump_start),
@@ -168,7 +178,10 @@ module hstx_cmb
     .subframe  (nt_subframe),
     .jump_x    (jump_x),
     .frame_x   (frame_x),
-    .done      (jump_done)
+    .done      (jump_done),
+
+    .clock_request (jump_request),
+    .car_request   (jump_car_request)
   );
 
   // TTI BOUNDARY
@@ -177,21 +190,25 @@ module hstx_cmb
   // decoded a cycle earlier still and registered.
   lead_t            bound;
   logic             boundary;
+  logic             boundary_next;
   logic [1:0]       bound_car;
   logic             overrun;
   logic [SLOTS-1:0] new_mask;
   logic [SLOTS-1:0] user_mask [USERS];
 
-  assign bound = lead(ring, 13);
+  assign bound         = lead(ring, 13);
+  assign boundary_next = seq_valid & (bound.offset == 3'd0) & (bound.wrap ? tti_last : tti_first);
 
+  always_ff @(posedge flag_gclk or negedge rst_n) begin
+    if (!rst_n) boundary <= 1'b0;
+    else        boundary <= boundary_next;
+  end
+
+  // The carrier follows the ring and changes every seven cycles even at idle,
+  // so it stays on the ungated clock.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      boundary  <= 1'b0;
-      bound_car <= '0;
-    end else begin
-      boundary  <= seq_valid & (bound.offset == 3'd0) & (bound.wrap ? tti_last : tti_first);
-      bound_car <= bound.carrier;
-    end
+    if (!rst_n) bound_car <= '0;
+    else        bound_car <= bound.carrier;
   end
 
   assign overrun = live_car[bound_car] & ~jump_done[bound_car];
@@ -212,7 +229,7 @@ module hstx_cmb
 
   assign new_mask = overrun ? '0 : (user_mask[0] | user_mask[1] | user_mask[2] | user_mask[3]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_gclk or negedge rst_n) begin
     if (!rst_n) ev_overrun <= 1'b0;
     else        ev_overrun <= boundary & overrun;
   end
@@ -230,7 +247,7 @@ module hstx_cmb
   assign fetch_now    = seq_valid & (fetch.offset < 3'd4) & (fetch.wrap ? symbol_last : symbol_first)
                       & group_on[fetch.carrier][fetch.offset[1:0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_gclk or negedge rst_n) begin
     if (!rst_n) win_req <= 1'b0;
     else        win_req <= fetch_now;
   end
@@ -238,7 +255,7 @@ module hstx_cmb
   fetch_in_window : assert property (@(posedge clk) disable iff (!rst_n) win_req |-> lead(ring, 6).offset < 3'd4);
 
   hstx_cg u_cg_addr (
-    .clk         (clk),
+    .clk         (unit_gclk),
     .enable      (fetch_now),
     .test_enable (scan_en),
     .gclk        (addr_gclk)
@@ -256,7 +273,7 @@ module hstx_cmb
 
   assign load_word = win_dout & {32{~boundary}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_q       <= '0;
       read_slot[0] <= '0;
@@ -288,9 +305,20 @@ module hstx_cmb
   assign tick_now   = seq_valid & (tick.offset == 3'd0);
 
   // CARRIERS
+  // Each carrier's registers and its own jump generators hang on a first-level
+  // gate that opens whenever one of the gates below it does.
+  logic [CARRIERS-1:0] car_request;
+
   for (genvar c = 0; c < CARRIERS; c++) begin : g_car
-    hstx_cmb_car u_car (
+    hstx_cg u_cg_carrier (
       .clk         (clk),
+      .enable      (car_request[c] | jump_car_request[c]),
+      .test_enable (scan_en),
+      .gclk        (carrier_gclk[c])
+    );
+
+    hstx_cmb_car u_car (
+      .clk         (carrier_gclk[c]),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .boundary    (boundary & (bound_car == 2'(c))),
@@ -308,7 +336,9 @@ module hstx_cmb
       .symbols     (symbols[8*SLOTS*c +: 8*SLOTS]),
       .gains       (gains[12*SLOTS*c +: 12*SLOTS]),
       .x           (x[c]),
-      .on          (on[c])
+      .on          (on[c]),
+
+      .clock_request (car_request[c])
     );
   end
 
@@ -319,14 +349,16 @@ module hstx_cmb
   // not depend on the reset value. The clock is gated off in reset, and a reset
   // with no falling edge left y in its all-zero lock-up state in simulation.
   logic        y_gclk;
+  logic        y_enable;
   logic        y_load;
   logic [17:0] y;
 
-  assign y_load = ~seq_valid | step_frame;
+  assign y_enable = (step_now & (step.carrier == 2'd0)) | ~seq_valid;
+  assign y_load   = ~seq_valid | step_frame;
 
   hstx_cg u_cg_y (
-    .clk         (clk),
-    .enable      ((step_now & (step.carrier == 2'd0)) | ~seq_valid),
+    .clk         (unit_gclk),
+    .enable      (y_enable),
     .test_enable (scan_en),
     .gclk        (y_gclk)
   );
@@ -340,15 +372,17 @@ module hstx_cmb
   // SCRAMBLING CHIP
   // registered at the tick of a carrier on air, held through its accumulate cycles
   logic        z_gclk;
+  logic        z_enable;
   logic [17:0] x_tick;
   logic        z_i;
   logic        z_q;
 
-  assign x_tick = x[tick.carrier];
+  assign x_tick   = x[tick.carrier];
+  assign z_enable = tick_now & on[tick.carrier];
 
   hstx_cg u_cg_z (
-    .clk         (clk),
-    .enable      (tick_now & on[tick.carrier]),
+    .clk         (unit_gclk),
+    .enable      (z_enable),
     .test_enable (scan_en),
     .gclk        (z_gclk)
   );
@@ -367,6 +401,7 @@ module hstx_cmb
   lead_t      spread;
   logic [3:0] spread_groups;
   logic [3:0] spread_below;
+  logic       sum_request;
 
   assign spread        = lead(ring, 2);
   assign spread_groups = group_on[spread.carrier];
@@ -374,6 +409,7 @@ module hstx_cmb
 
   hstx_cmb_sum u_sum (
     .clk          (clk),
+    .unit_clk     (unit_gclk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .next_valid   (seq_valid & (spread.offset < 3'd4) & spread_groups[spread.offset[1:0]]),
@@ -391,7 +427,42 @@ module hstx_cmb
     .smp_valid    (smp_valid),
     .smp_carrier  (smp_carrier),
     .smp_i        (smp_i),
-    .smp_q        (smp_q)
+    .smp_q        (smp_q),
+
+    .clock_request (sum_request)
+  );
+
+  // CONTROL FLAGS
+  // One gate serves the small registers of commit, jump, boundary and symbol
+  // fetch. It opens only when one of them would change.
+  logic flag_enable;
+
+  always_comb begin
+    flag_enable = seq_switch | commit
+                | (pending_next ^ pending)
+                | (boundary_next ^ boundary)
+                | ((boundary & overrun) ^ ev_overrun)
+                | (fetch_now ^ win_req)
+                | ({read_q[0], win_req} != read_q)
+                | (win_addr[3:0] != read_slot[0])
+                | (read_slot[0] != read_slot[1]);
+  end
+
+  hstx_cg u_cg_flag (
+    .clk         (unit_gclk),
+    .enable      (flag_enable),
+    .test_enable (scan_en),
+    .gclk        (flag_gclk)
+  );
+
+  // FIRST-LEVEL GATE
+  // Opens whenever one of the gates below it does, so every leaf gate sees
+  // the same edges as on the ungated clock.
+  hstx_cg u_cg_unit (
+    .clk         (clk),
+    .enable      (seq_switch | fetch_now | y_enable | z_enable | flag_enable | jump_request | sum_request),
+    .test_enable (scan_en),
+    .gclk        (unit_gclk)
   );
 
 endmodule

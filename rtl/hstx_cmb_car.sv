@@ -27,7 +27,9 @@ module hstx_cmb_car
   output logic [SLOTS*8-1:0]   symbols,
   output logic [SLOTS*12-1:0]  gains,
   output logic [17:0]          x,
-  output logic                 on
+  output logic                 on,
+
+  output logic                 clock_request  // OR of the enables of every gate below
 );
 
   // ON-AIR MASK
@@ -50,6 +52,9 @@ module hstx_cmb_car
   // CODE SLOTS
   // An off slot never loads a symbol, and a slot that goes off is cleared at the
   // boundary, so its level stays zero whatever the window holds.
+  logic [SLOTS-1:0] symbol_enable;
+  logic [SLOTS-1:0] gain_enable;
+
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     logic        symbol_en;
     logic        symbol_gclk;
@@ -59,6 +64,9 @@ module hstx_cmb_car
 
     assign symbol_en = (load & (load_group == 2'(k / 4)) & mask[k])
                      | (boundary & mask[k] & ~new_mask[k]);
+
+    assign symbol_enable[k] = symbol_en;
+    assign gain_enable[k]   = boundary & new_mask[k];
 
     hstx_cg u_cg_symbol (
       .clk         (clk),
@@ -74,7 +82,7 @@ module hstx_cmb_car
 
     hstx_cg u_cg_gain (
       .clk         (clk),
-      .enable      (boundary & new_mask[k]),
+      .enable      (gain_enable[k]),
       .test_enable (scan_en),
       .gclk        (gain_gclk)
     );
@@ -93,13 +101,15 @@ module hstx_cmb_car
   // X GENERATOR
   // x holds x(i + n) to x(i + n + 17) at chip i, x(i + n) in bit 0
   logic        x_gclk;
+  logic        x_enable;
   logic [17:0] x_step;
 
-  assign x_step = {x[0] ^ x[7], x[17:1]};
+  assign x_step   = {x[0] ^ x[7], x[17:1]};
+  assign x_enable = tick & on;
 
   hstx_cg u_cg_x (
     .clk         (clk),
-    .enable      (tick & on),
+    .enable      (x_enable),
     .test_enable (scan_en),
     .gclk        (x_gclk)
   );
@@ -110,5 +120,8 @@ module hstx_cmb_car
     else if (frame_first) x <= frame_x;
     else                  x <= x_step;
   end
+
+  // CLOCK REQUEST
+  assign clock_request = boundary | (|symbol_enable) | (|gain_enable) | x_enable;
 
 endmodule

@@ -3,6 +3,7 @@ module hstx_cmb_jump
   import hstx_pkg::*;
 (
   input  logic                    clk,
+  input  logic [CARRIERS-1:0]     car_clk,    // first-level clock of each carrier
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    start,
@@ -11,7 +12,11 @@ module hstx_cmb_jump
   input  logic [2:0]              subframe,
   output logic [CARRIERS*18-1:0]  jump_x,     // x at the TTI's first chip
   output logic [CARRIERS*18-1:0]  frame_x,    // x at frame chip 0
-  output logic [CARRIERS-1:0]     done
+  output logic [CARRIERS-1:0]     done,
+
+  // OR of the gate enables on clk and on each carrier's clock
+  output logic                    clock_request,
+  output logic [CARRIERS-1:0]     car_request
 );
 
   localparam logic [17:0] X_FIRST = 18'h00001;
@@ -55,9 +60,11 @@ module hstx_cmb_jump
   // CONTROL
   logic control_gclk;
 
+  assign clock_request = start | (stage != IDLE);
+
   hstx_cg u_cg_control (
     .clk         (clk),
-    .enable      (start | (stage != IDLE)),
+    .enable      (clock_request),
     .test_enable (scan_en),
     .gclk        (control_gclk)
   );
@@ -87,16 +94,22 @@ module hstx_cmb_jump
   // GENERATORS
   for (genvar c = 0; c < CARRIERS; c++) begin : g_car
     logic        step_code;
+    logic        jump_enable;
+    logic        frame_enable;
     logic        jump_gclk;
     logic        frame_gclk;
     logic [17:0] jump_q;
     logic [17:0] frame_q;
 
-    assign step_code = run[c] & (stage == CODE) & ~hit[c];
+    assign step_code    = run[c] & (stage == CODE) & ~hit[c];
+    assign jump_enable  = (begin_now & car_valid[c]) | (run[c] & (stage == SPAN)) | step_code;
+    assign frame_enable = (begin_now & car_valid[c]) | step_code;
+
+    assign car_request[c] = jump_enable | frame_enable;
 
     hstx_cg u_cg_jump (
-      .clk         (clk),
-      .enable      ((begin_now & car_valid[c]) | (run[c] & (stage == SPAN)) | step_code),
+      .clk         (car_clk[c]),
+      .enable      (jump_enable),
       .test_enable (scan_en),
       .gclk        (jump_gclk)
     );
@@ -108,8 +121,8 @@ module hstx_cmb_jump
     end
 
     hstx_cg u_cg_frame (
-      .clk         (clk),
-      .enable      ((begin_now & car_valid[c]) | step_code),
+      .clk         (car_clk[c]),
+      .enable      (frame_enable),
       .test_enable (scan_en),
       .gclk        (frame_gclk)
     );

@@ -3,6 +3,7 @@ module hstx_cmb_sum
   import hstx_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          unit_clk,       // the combiner's first-level clock
   input  logic                          rst_n,
   input  logic                          scan_en,
 
@@ -28,7 +29,9 @@ module hstx_cmb_sum
   output logic                          smp_valid,
   output logic [1:0]                    smp_carrier,
   output logic [15:0]                   smp_i,
-  output logic [15:0]                   smp_q
+  output logic [15:0]                   smp_q,
+
+  output logic                          clock_request   // OR of the enables of every gate below
 );
 
   // SELECT
@@ -53,7 +56,7 @@ module hstx_cmb_sum
   end
 
   hstx_cg u_cg_select (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (next_valid),
     .test_enable (scan_en),
     .gclk        (select_gclk)
@@ -127,7 +130,7 @@ module hstx_cmb_sum
   logic         spread_first;
 
   hstx_cg u_cg_operand (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (pick_valid),
     .test_enable (scan_en),
     .gclk        (operand_gclk)
@@ -145,7 +148,23 @@ module hstx_cmb_sum
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // VALID AND FIRST FLAGS
+  // The flags are clocked only when one of them changes.
+  logic pipe_gclk;
+  logic pipe_enable;
+
+  assign pipe_enable = (next_valid ^ pick_valid) | (next_first ^ pick_first)
+                     | (pick_valid ^ spread_valid) | (pick_first ^ spread_first)
+                     | (spread_valid ^ add_valid) | (spread_first ^ add_first);
+
+  hstx_cg u_cg_pipe (
+    .clk         (unit_clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gclk        (pipe_gclk)
+  );
+
+  always_ff @(posedge pipe_gclk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid   <= 1'b0;
       pick_first   <= 1'b0;
@@ -201,7 +220,7 @@ module hstx_cmb_sum
   logic               add_first;
 
   hstx_cg u_cg_group (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (spread_valid),
     .test_enable (scan_en),
     .gclk        (group_gclk)
@@ -217,7 +236,7 @@ module hstx_cmb_sum
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_gclk or negedge rst_n) begin
     if (!rst_n) begin
       add_valid <= 1'b0;
       add_first <= 1'b0;
@@ -253,7 +272,7 @@ module hstx_cmb_sum
   assign minus_qq = z_i;        // b into Q
 
   hstx_cg u_cg_sum (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (add_valid),
     .test_enable (scan_en),
     .gclk        (sum_gclk)
@@ -284,30 +303,44 @@ module hstx_cmb_sum
   );
 
   // OUTPUT
+  // The sample of a carrier that is off is zero, so the sample registers are
+  // clocked only for a carrier on air or to clear the sample before.
   logic out_gclk;
+  logic out_enable;
+
+  assign out_enable = out_now & (out_on | (|smp_i) | (|smp_q));
 
   hstx_cg u_cg_out (
-    .clk         (clk),
-    .enable      (out_now),
+    .clk         (unit_clk),
+    .enable      (out_enable),
     .test_enable (scan_en),
     .gclk        (out_gclk)
   );
 
   always_ff @(posedge out_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      smp_carrier <= '0;
-      smp_i       <= '0;
-      smp_q       <= '0;
+      smp_i <= '0;
+      smp_q <= '0;
     end else begin
-      smp_carrier <= out_carrier;
-      smp_i       <= out_on ? round_i : 16'd0;
-      smp_q       <= out_on ? round_q : 16'd0;
+      smp_i <= out_on ? round_i : 16'd0;
+      smp_q <= out_on ? round_q : 16'd0;
     end
   end
 
+  // Valid and carrier step every seven cycles even at idle, so they stay on
+  // the ungated clock.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) smp_valid <= 1'b0;
-    else        smp_valid <= out_now;
+    if (!rst_n) begin
+      smp_valid   <= 1'b0;
+      smp_carrier <= '0;
+    end else begin
+      smp_valid <= out_now;
+      if (out_now)
+        smp_carrier <= out_carrier;
+    end
   end
+
+  // CLOCK REQUEST
+  assign clock_request = next_valid | pick_valid | pipe_enable | spread_valid | add_valid | out_enable;
 
 endmodule
