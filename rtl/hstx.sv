@@ -68,6 +68,7 @@ module hstx
   hstx_seq u_seq (
     .clk        (clk),
     .rst_n      (rst_clk_n),
+    .scan_en    (scan_en),
     .tm_frame   (tm_frame),
     .tm_tti     (tm_tti),
     .valid      (seq_valid),

@@ -4,6 +4,7 @@ module hstx_seq
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        tm_frame,
   input  logic        tm_tti,
   output logic        valid,
@@ -56,23 +57,38 @@ module hstx_seq
   assign late_next   = (late | switch_next) & ~tti_next;
   assign hold_next   = (hold | tti_next) & ~clear_next;
 
-  // COUNTERS
+  // PHASE
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)     phase <= '0;
+    else if (start) phase <= '0;
+    else if (valid) phase <= chip_end ? 5'd0 : phase + 5'd1;
+  end
+
+  // COUNTERS
+  // The counters move only at the start and at the end of a chip, so their
+  // clock is gated by exactly that.
+  logic count_gclk;
+
+  hstx_cg u_cg_count (
+    .clk         (clk),
+    .enable      (start | chip_end),
+    .test_enable (scan_en),
+    .gclk        (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
     if (!rst_n) begin
       valid    <= 1'b0;
-      phase    <= '0;
       chip     <= '0;
       sym      <= '0;
       subframe <= '0;
       tti_set  <= 1'b0;
     end else if (start) begin
       valid    <= 1'b1;
-      phase    <= '0;
       chip     <= '0;
       sym      <= FRAME_SYM;
       subframe <= 3'd4;
     end else if (valid) begin
-      phase <= chip_end ? 5'd0 : phase + 5'd1;
       if (frame_end)
         chip <= '0;
       else if (chip_end)
