@@ -105,7 +105,27 @@ module hstx_seq
   end
 
   // PULSES AND WINDOWS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clocked only when one of them changes
+  logic pulse_gclk;
+  logic pulse_enable;
+  logic sym_start_next;
+  logic accept_next;
+
+  assign sym_start_next = start | sym_end;
+  assign accept_next    = (valid | start) & ~late_next & ~hold_next;
+
+  assign pulse_enable = (tti_next ^ tti_start) | (switch_next ^ switch_now) | (clear_next ^ clear_now)
+                      | (sym_start_next ^ sym_start) | (late_next ^ late) | (hold_next ^ hold)
+                      | (accept_next ^ accept);
+
+  hstx_cg u_cg_pulse (
+    .clk         (clk),
+    .enable      (pulse_enable),
+    .test_enable (scan_en),
+    .gclk        (pulse_gclk)
+  );
+
+  always_ff @(posedge pulse_gclk or negedge rst_n) begin
     if (!rst_n) begin
       tti_start  <= 1'b0;
       switch_now <= 1'b0;
@@ -114,17 +134,23 @@ module hstx_seq
       late       <= 1'b0;
       hold       <= 1'b0;
       accept     <= 1'b0;
-      strobe_err <= 1'b0;
     end else begin
       tti_start  <= tti_next;
       switch_now <= switch_next;
       clear_now  <= clear_next;
-      sym_start  <= start | sym_end;
+      sym_start  <= sym_start_next;
       late       <= late_next;
       hold       <= hold_next;
-      accept     <= (valid | start) & ~late_next & ~hold_next;
-      strobe_err <= valid & ((tm_frame ^ frame_end) | (tm_tti ^ tti_next));
+      accept     <= accept_next;
     end
+  end
+
+  // STROBE CHECK
+  // tm_frame and tm_tti are sampled every cycle, so the check stays on the
+  // ungated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) strobe_err <= 1'b0;
+    else        strobe_err <= valid & ((tm_frame ^ frame_end) | (tm_tti ^ tti_next));
   end
 
 endmodule
