@@ -152,6 +152,8 @@ module hstx_cmb_sum
   // The flags are clocked only when one of them changes.
   logic pipe_gclk;
   logic pipe_enable;
+  logic add_valid;
+  logic add_first;
 
   assign pipe_enable = (next_valid ^ pick_valid) | (next_first ^ pick_first)
                      | (pick_valid ^ spread_valid) | (pick_first ^ spread_first)
@@ -216,8 +218,6 @@ module hstx_cmb_sum
   logic               group_gclk;
   logic signed [17:0] part_i;
   logic signed [17:0] part_q;
-  logic               add_valid;
-  logic               add_first;
 
   hstx_cg u_cg_group (
     .clk         (unit_clk),
