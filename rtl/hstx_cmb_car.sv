@@ -52,8 +52,7 @@ module hstx_cmb_car
   // CODE SLOTS
   // An off slot never loads a symbol, and a slot that goes off is cleared at the
   // boundary, so its level stays zero whatever the window holds.
-  logic [SLOTS-1:0] symbol_enable;
-  logic [SLOTS-1:0] gain_enable;
+  logic [SLOTS-1:0] load_enable;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     logic        symbol_en;
@@ -62,11 +61,8 @@ module hstx_cmb_car
     logic [7:0]  symbol;
     logic [11:0] gain;
 
-    assign symbol_en = (load & (load_group == 2'(k / 4)) & mask[k])
-                     | (boundary & mask[k] & ~new_mask[k]);
-
-    assign symbol_enable[k] = symbol_en;
-    assign gain_enable[k]   = boundary & new_mask[k];
+    assign load_enable[k] = load & (load_group == 2'(k / 4)) & mask[k];
+    assign symbol_en      = load_enable[k] | (boundary & mask[k] & ~new_mask[k]);
 
     hstx_cg u_cg_symbol (
       .clk         (clk),
@@ -82,7 +78,7 @@ module hstx_cmb_car
 
     hstx_cg u_cg_gain (
       .clk         (clk),
-      .enable      (gain_enable[k]),
+      .enable      (boundary & new_mask[k]),
       .test_enable (scan_en),
       .gclk        (gain_gclk)
     );
@@ -122,6 +118,10 @@ module hstx_cmb_car
   end
 
   // CLOCK REQUEST
-  assign clock_request = boundary | (|symbol_enable) | (|gain_enable) | x_enable;
+  // This is the OR of every gate's enable, with the boundary terms of the slot
+  // gates absorbed into boundary itself. Written out, they would put the
+  // new_mask decode in front of the first-level gate, whose latch is clocked
+  // early in the tree.
+  assign clock_request = boundary | (|load_enable) | x_enable;
 
 endmodule
