@@ -256,9 +256,11 @@ Combiner (u_cmb)
 - At each tick it forms sum over slots of gain x level x OVSF chip for I and
   Q, multiplies by the scrambling chip, rounds and saturates, and presents
   the sample D = 6 cycles after the tick.
-- Each carrier has its own x and y scrambling generators, stepped once a
-  chip at its tick, with the Q branch taken by a fixed mask from the same
-  state (the shift of 131,072). At chip 0 of every radio frame x is
+- Each carrier has its own x scrambling generator, stepped once a chip at
+  its tick. The y sequence depends on the frame chip alone, so one y
+  generator serves all four carriers and holds y(i) through every carrier's
+  chip i. The Q branch is taken by a fixed mask from the same states (the
+  shift of 131,072). At chip 0 of every radio frame x is
   reloaded from the state saved for the current code and y is set to all
   ones, so subframe 4, which crosses the frame, restarts the code there.
 - The start state of each carrier's next TTI comes from a jump-ahead
@@ -270,13 +272,16 @@ Combiner (u_cmb)
   carrier whose jump has not ended at its boundary goes on air with every
   code off, and the overrun flag is set.
 - Clock gates per carrier and per code slot hold the registers of idle
-  carriers and off codes.
+  carriers and off codes, below one carrier gate for each carrier and the
+  unit gate for the rest (see Clock gating).
 
 Sequencer (u_seq)
 ~~~~~~~~~~~~~~~~~
 
-The sequencer runs on an ungated clock. It counts the phase within the chip
-(0 to 27), the frame chip of carrier 0 (0 to 38,399), the subframe and the
+The sequencer's phase counter and strobe check run on the root clock. Its
+other counters step behind a gate that opens at the end of each chip, and
+its pulses behind one that opens when a pulse changes. It counts the phase
+within the chip (0 to 27), the frame chip of carrier 0 (0 to 38,399), the subframe and the
 symbol within the TTI, sets the timing at the first ``tm_frame`` after
 reset, checks both strobes, and gives the pulses of the switch points. The
 TTI buffer set on air toggles at every TTI boundary of carrier 0.
@@ -399,6 +404,42 @@ Each reset is released through its own synchronizer (hstx_rst_sync), which
 scan mode bypasses. The minimum length of each reset is two cycles of its
 own clock, because each side stretches its reset request until the other
 side has acknowledged it.
+
+Clock gating
+------------
+
+Gating has two levels. Every unit has a unit gate (u_cg_unit) on the root
+clock, and each carrier of the combiner has a carrier gate
+(u_cmb.g_car[c].u_cg_carrier). The register-bank, code-slot and flag gates
+hang below them. u_in has one unit gate on clk and one on fab_clk.
+
+- The enable of a unit or carrier gate is the OR of the enables of every
+  gate below it. A register therefore sees exactly the edges that it saw
+  with one level of gates, and the root tree runs only up to the unit
+  gates while a unit has nothing to do.
+- A register without a load condition of its own sits behind a gate that
+  opens when its next value differs from the one it holds.
+- The macro and read-data gates of the memory wrappers stay on the root
+  clock, so that the macros' clock pins stay early in the tree.
+- Every clock gate is sg13g2_slgcp_1, with scan_en on its test enable.
+
+These registers stay on the root clock, because they change on most cycles
+or must see every edge:
+
+=================================================  =====  ===========================
+register                                           flops  reason
+=================================================  =====  ===========================
+u_seq.phase, u_seq.strobe_err                      6      count or sample every cycle
+u_cmb.ring, u_cmb.bound_car                        30     follow the phase every cycle
+u_cmb.u_sum.smp_valid, smp_carrier                 3      pulse every 7 cycles, idle too
+synchronizer stages in u_in (FIFO pointers,        36     the other clock drives them
+error flags, reset handshake)
+u_in.u_reset request, done and guard registers     5      change only around a reset
+u_rst_clk, u_rst_fab                               4      reset synchronizers
+=================================================  =====  ===========================
+
+That is 84 of the 9,567 flops. The root clock also reaches the 12 unit,
+carrier and sequencer gates and the 24 gates of the memory wrappers.
 
 Memories
 --------

@@ -65,7 +65,9 @@ SCAN_CLOCKS = clk clk clk clk clk clk clk fab_clk
 
 # PLACEMENT
 PLACE_DENSITY        = 0.60
-FABRIC_PLACE_DENSITY = 0.58
+# With the unit gates, vertical wires out of the fabric band's south edge overflowed one gcell by one
+# track at 0.58.
+FABRIC_PLACE_DENSITY = 0.56
 MIN_ROUTING_LAYER    = Metal2
 MAX_ROUTING_LAYER    = Metal5
 SETUP_SLACK_MARGIN   = 0.05

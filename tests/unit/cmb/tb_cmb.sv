@@ -54,6 +54,7 @@ module tb_cmb;
   hstx_seq u_seq (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .tm_frame   (tm_frame),
     .tm_tti     (tm_tti),
     .valid      (seq_valid),

@@ -29,6 +29,7 @@ module tb_seq;
   hstx_seq dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .tm_frame   (tm_frame),
     .tm_tti     (tm_tti),
     .valid      (valid),

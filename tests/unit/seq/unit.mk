@@ -1,5 +1,5 @@
 UNIT_SEQ_DIR ?= build/seq
-UNIT_SEQ_RTL ?= rtl/hstx_seq.sv
+UNIT_SEQ_RTL ?= rtl/hstx_cg.sv tb/cells/sg13g2_slgcp_1.sv rtl/hstx_seq.sv
 
 .PHONY: unit-seq
 unit-seq:
