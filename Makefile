@@ -19,7 +19,7 @@ SYNTH_DEFINES := $(shell python3 flow/design_files.py $(DESIGN_JSON) defines)
 export THREADS DESIGN_TOP SDC_FILE SIGNOFF_DIR SYNTH_DIR RESULTS_DIR REPORTS_DIR NETLIST
 export TECH_LEF SC_LEF STD_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW RC_FILE TRACKS_FILE
 export SYNTH_DONT_USE SYNTH_EFFORT SYNTH_INCLUDES SYNTH_DEFINES
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_GAP WINDOW_CHANNEL ROW_MIN_WIDTH
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA MACRO_HALO MACRO_GAP WINDOW_CHANNEL ROW_MIN_WIDTH
 export FABRIC_DENSITY FABRIC_FENCE_FACTOR DOUT_DEPTH TTI_NORTH TTI_SOUTH STAGING WINDOW FABRIC_UNIT SEQUENCER_UNIT
 export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export SCAN_CHAINS SCAN_CLOCKS PLACE_DENSITY FABRIC_PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -171,12 +171,14 @@ ci:
 # Rebuilds the layout to GDS, runs the sign-off command in every mode and corner, then our own checks
 # on the final layout. Every part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_FULL_OUT ?= build/signoff/hstx
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS     ?=
 
 signoff: gds
 	@mkdir -p $(dir $(SIGNOFF_FULL_OUT))
 	@status=0; \
 	$(MAKE) --no-print-directory feed-points-check || status=1; \
-	signoff run signoff/hstx.toml -j $(THREADS) --out $(SIGNOFF_FULL_OUT) > $(SIGNOFF_FULL_OUT).log 2>&1 || status=1; \
+	signoff run signoff/hstx.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL_OUT) > $(SIGNOFF_FULL_OUT).log 2>&1 || status=1; \
 	tail -n 60 $(SIGNOFF_FULL_OUT).log; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \

@@ -11,11 +11,17 @@ read_constraints
 require_constrained
 
 # OUTLINE
-# initialize_floorplan takes the aspect as height over width.
-initialize_floorplan -site CoreSite \
-  -utilization $::env(CORE_UTILIZATION) \
-  -aspect_ratio [expr {1.0 / $::env(CORE_ASPECT)}] \
-  -core_space $::env(CORE_MARGIN)
+# The outline is fixed since the RTL freeze. Without DIE_AREA it follows the netlist's area at
+# CORE_UTILIZATION and CORE_ASPECT, which is how the fixed one was found. initialize_floorplan takes
+# the aspect as height over width.
+if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+  initialize_floorplan -site CoreSite -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+} else {
+  initialize_floorplan -site CoreSite \
+    -utilization $::env(CORE_UTILIZATION) \
+    -aspect_ratio [expr {1.0 / $::env(CORE_ASPECT)}] \
+    -core_space $::env(CORE_MARGIN)
+}
 source $::env(TRACKS_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

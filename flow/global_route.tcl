@@ -5,7 +5,9 @@ read_built_stage {slow fast}
 set reports $::env(REPORTS_DIR)
 
 # ROUTING RESOURCES
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 # Congestion is allowed here so that the overflow can be counted and reported before the stage stops.

@@ -26,11 +26,13 @@ CLOCK_SKEW_LIMIT      = 0.6
 HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTING
-# Each routing layer keeps a fifth of its tracks for detailed routing. The kit's usual 0.3 left 48 gcell
-# edges in the band's north half over their reduced capacity, each by one track, and 0.2 leaves none.
-# Detailed routing does not start when the global route overflows or setup misses by more than the
-# limit below.
-LAYER_ADJUSTMENT     = 0.2
+# Each routing layer keeps part of its tracks for detailed routing. The kit's usual 0.3 left 48 gcell
+# edges in the fabric band's north half over their reduced capacity, each by one track, and 0.2 left
+# none. With the unit gates, 0.2 left one vertical edge at the band's south edge over by one track, so
+# Metal4, the upper vertical layer, keeps 0.15. Keeping 0.65 on Metal2 and 0.5 on Metal3 overflowed
+# 1,419 gcells. Detailed routing does not start when the global route overflows or setup misses by
+# more than the limit below.
+LAYER_ADJUSTMENTS    = Metal2 0.2 Metal3 0.2 Metal4 0.15 Metal5 0.2
 GRT_SETUP_LIMIT      = -0.3
 ANTENNA_DIODE        = sg13g2_antennanp
 ANTENNA_MARGIN       = 10
