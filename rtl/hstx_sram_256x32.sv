@@ -8,7 +8,8 @@ module hstx_sram_256x32 (
   input  logic              we,          // write, else read
   input  logic [8-1:0]  addr,
   input  logic [32-1:0]  din,
-  output logic [32-1:0]  dout         // read data, two cycles after the request
+  output logic [32-1:0]  dout,        // read data, two cycles after the request
+  output logic              clock_request // OR of the enables of the three gates
 );
 
   logic              macro_clk;
@@ -77,5 +78,9 @@ module hstx_sram_256x32 (
   end
 
   assign dout = dout_q;
+
+  // CLOCK REQUEST
+  // The gate above the wrapper opens on this, so it must hold every enable below.
+  assign clock_request = en | (read_next ^ read_q) | read_q;
 
 endmodule
