@@ -208,16 +208,27 @@ module hstx
   // collection reads first, because selection runs ahead and can wait
   assign sel_stg_gnt = sel_stg_req & ~col_stg_req;
 
+  logic staging_clk;
+  logic staging_request;
+
+  hstx_cg u_cg_staging (
+    .clk         (clk),
+    .enable      (staging_request),
+    .test_enable (scan_en),
+    .gclk        (staging_clk)
+  );
+
   hstx_sram_512x64 u_stg (
-    .clk       (clk),
-    .rst_n     (rst_clk_n),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .en        (col_stg_req | sel_stg_req),
-    .we        (~col_stg_req),
-    .addr      (col_stg_req ? col_stg_addr : sel_stg_addr),
-    .din       (sel_stg_data),
-    .dout      (stg_dout)
+    .clk           (staging_clk),
+    .rst_n         (rst_clk_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .en            (col_stg_req | sel_stg_req),
+    .we            (~col_stg_req),
+    .addr          (col_stg_req ? col_stg_addr : sel_stg_addr),
+    .din           (sel_stg_data),
+    .dout          (stg_dout),
+    .clock_request (staging_request)
   );
 
   // COLLECTION
@@ -303,76 +314,101 @@ module hstx
     assign tti_en[m]        = tti_read_side[m] ? rd_tti_req[m % 3] : col_tti_we[m % 3];
   end
 
+  // set A in the south strip, set B in the north strip
+  logic       tti_south_clk;
+  logic       tti_north_clk;
+  logic [5:0] tti_request;
+
+  hstx_cg u_cg_tti_south (
+    .clk         (clk),
+    .enable      (|tti_request[2:0]),
+    .test_enable (scan_en),
+    .gclk        (tti_south_clk)
+  );
+
+  hstx_cg u_cg_tti_north (
+    .clk         (clk),
+    .enable      (|tti_request[5:3]),
+    .test_enable (scan_en),
+    .gclk        (tti_north_clk)
+  );
+
   hstx_sram_1024x64 u_tti0 (
-    .clk       (clk),
-    .rst_n     (rst_clk_n),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .en        (tti_en[0]),
-    .we        (~tti_read_side[0]),
-    .addr      (tti_read_side[0] ? rd_tti_addr : col_tti_addr[0]),
-    .din       (col_tti_data[0]),
-    .dout      (tti_dout[0])
+    .clk           (tti_south_clk),
+    .rst_n         (rst_clk_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .en            (tti_en[0]),
+    .we            (~tti_read_side[0]),
+    .addr          (tti_read_side[0] ? rd_tti_addr : col_tti_addr[0]),
+    .din           (col_tti_data[0]),
+    .dout          (tti_dout[0]),
+    .clock_request (tti_request[0])
   );
 
   hstx_sram_1024x64 u_tti1 (
-    .clk       (clk),
-    .rst_n     (rst_clk_n),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .en        (tti_en[1]),
-    .we        (~tti_read_side[1]),
-    .addr      (tti_read_side[1] ? rd_tti_addr : col_tti_addr[1]),
-    .din       (col_tti_data[1]),
-    .dout      (tti_dout[1])
+    .clk           (tti_south_clk),
+    .rst_n         (rst_clk_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .en            (tti_en[1]),
+    .we            (~tti_read_side[1]),
+    .addr          (tti_read_side[1] ? rd_tti_addr : col_tti_addr[1]),
+    .din           (col_tti_data[1]),
+    .dout          (tti_dout[1]),
+    .clock_request (tti_request[1])
   );
 
   hstx_sram_1024x64 u_tti2 (
-    .clk       (clk),
-    .rst_n     (rst_clk_n),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .en        (tti_en[2]),
-    .we        (~tti_read_side[2]),
-    .addr      (tti_read_side[2] ? rd_tti_addr : col_tti_addr[2]),
-    .din       (col_tti_data[2]),
-    .dout      (tti_dout[2])
+    .clk           (tti_south_clk),
+    .rst_n         (rst_clk_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .en            (tti_en[2]),
+    .we            (~tti_read_side[2]),
+    .addr          (tti_read_side[2] ? rd_tti_addr : col_tti_addr[2]),
+    .din           (col_tti_data[2]),
+    .dout          (tti_dout[2]),
+    .clock_request (tti_request[2])
   );
 
   hstx_sram_1024x64 u_tti3 (
-    .clk       (clk),
-    .rst_n     (rst_clk_n),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .en        (tti_en[3]),
-    .we        (~tti_read_side[3]),
-    .addr      (tti_read_side[3] ? rd_tti_addr : col_tti_addr[0]),
-    .din       (col_tti_data[0]),
-    .dout      (tti_dout[3])
+    .clk           (tti_north_clk),
+    .rst_n         (rst_clk_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .en            (tti_en[3]),
+    .we            (~tti_read_side[3]),
+    .addr          (tti_read_side[3] ? rd_tti_addr : col_tti_addr[0]),
+    .din           (col_tti_data[0]),
+    .dout          (tti_dout[3]),
+    .clock_request (tti_request[3])
   );
 
   hstx_sram_1024x64 u_tti4 (
-    .clk       (clk),
-    .rst_n     (rst_clk_n),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .en        (tti_en[4]),
-    .we        (~tti_read_side[4]),
-    .addr      (tti_read_side[4] ? rd_tti_addr : col_tti_addr[1]),
-    .din       (col_tti_data[1]),
-    .dout      (tti_dout[4])
+    .clk           (tti_north_clk),
+    .rst_n         (rst_clk_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .en            (tti_en[4]),
+    .we            (~tti_read_side[4]),
+    .addr          (tti_read_side[4] ? rd_tti_addr : col_tti_addr[1]),
+    .din           (col_tti_data[1]),
+    .dout          (tti_dout[4]),
+    .clock_request (tti_request[4])
   );
 
   hstx_sram_1024x64 u_tti5 (
-    .clk       (clk),
-    .rst_n     (rst_clk_n),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .en        (tti_en[5]),
-    .we        (~tti_read_side[5]),
-    .addr      (tti_read_side[5] ? rd_tti_addr : col_tti_addr[2]),
-    .din       (col_tti_data[2]),
-    .dout      (tti_dout[5])
+    .clk           (tti_north_clk),
+    .rst_n         (rst_clk_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .en            (tti_en[5]),
+    .we            (~tti_read_side[5]),
+    .addr          (tti_read_side[5] ? rd_tti_addr : col_tti_addr[2]),
+    .din           (col_tti_data[2]),
+    .dout          (tti_dout[5]),
+    .clock_request (tti_request[5])
   );
 
   assign rd_tti_dout[0] = rd_set ? tti_dout[3] : tti_dout[0];
@@ -387,16 +423,27 @@ module hstx
   // the combiner's reads are fixed in time, so readout writes around them
   assign rd_win_gnt = rd_win_req & ~cmb_win_req;
 
+  logic window_clk;
+  logic window_request;
+
+  hstx_cg u_cg_window (
+    .clk         (clk),
+    .enable      (window_request),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
   hstx_sram_256x32 u_win (
-    .clk       (clk),
-    .rst_n     (rst_clk_n),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .en        (cmb_win_req | rd_win_req),
-    .we        (~cmb_win_req),
-    .addr      (cmb_win_req ? cmb_win_addr : rd_win_addr),
-    .din       (rd_win_data),
-    .dout      (win_dout)
+    .clk           (window_clk),
+    .rst_n         (rst_clk_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .en            (cmb_win_req | rd_win_req),
+    .we            (~cmb_win_req),
+    .addr          (cmb_win_req ? cmb_win_addr : rd_win_addr),
+    .din           (rd_win_data),
+    .dout          (win_dout),
+    .clock_request (window_request)
   );
 
   // COMBINER
