@@ -49,18 +49,11 @@ module hstx_cmb
 
   // PHASE
   // Every event of carrier c is placed by its distance to the carrier's tick
-  // (phase 7c). A one-hot copy of the sequencer's phase is kept in flops, so
-  // that each decode below is an OR of a few of them.
+  // (phase 7c). A one-hot decode of the sequencer's phase makes each decode
+  // below an OR of a few of its bits.
   logic [CHIP_CYCLES-1:0] ring;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ring <= CHIP_CYCLES'(1);
-    end else begin
-      for (int p = 0; p < CHIP_CYCLES; p++)
-        ring[p] <= seq_valid ? (seq_phase == 5'((p + CHIP_CYCLES - 1) % CHIP_CYCLES)) : (p == 0);
-    end
-  end
+  always_comb ring = seq_valid ? CHIP_CYCLES'(1) << seq_phase : CHIP_CYCLES'(1);
 
   ring_follows_phase : assert property (@(posedge clk) disable iff (!rst_n) seq_valid |-> ring == (CHIP_CYCLES'(1) << seq_phase));
 
