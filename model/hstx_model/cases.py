@@ -32,15 +32,19 @@ def raw_user(carrier, user, first, count, mod64, nsys, np1, np2, s, r, b):
 def _workload():
     codes = (0, 1234, 4660, 8191)
     split = ((0, 4), (4, 4), (8, 4), (12, 3))
-    carriers = tuple(Carrier(c, codes[c], gains(f"workload/{c}")) for c in range(4))
     users = []
     for c in range(4):
         for u, (first, count) in enumerate(split):
             block = largest_block(std.ndata(count, True), PEAK_RATIO)
             users.append(tb_user(c, u, first, count, True, block))
-    tti = Tti(0, 0, carriers, tuple(users))
-    return Case("workload", "four carriers, fifteen 64QAM codes each, largest blocks",
-                (tti,), tti.first_chip + std.TTI_CHIPS,
+
+    # subframe 1 is built while subframe 0 is on air, which gives one steady-state TTI
+    ttis = []
+    for subframe, tag in ((0, "workload"), (1, "workload/b")):
+        carriers = tuple(Carrier(c, codes[c], gains(f"{tag}/{c}")) for c in range(4))
+        ttis.append(Tti(0, subframe, carriers, tuple(users)))
+    return Case("workload", "four carriers, fifteen 64QAM codes each, largest blocks, two TTIs",
+                tuple(ttis), ttis[-1].first_chip + std.TTI_CHIPS,
                 (f"read ratio capped at that of the {PEAK_BLOCK}-bit block on 15 64QAM codes"
                  f" ({PEAK_RATIO:.4f})",))
 
@@ -56,15 +60,16 @@ def _peak():
 
 
 def _idle():
-    return Case("idle", "no descriptor, no packet", (),
-                std.TTI_FIRST_CHIP + std.TTI_CHIPS)
+    return Case("idle", "no descriptor, no packet, two TTIs long", (),
+                std.TTI_FIRST_CHIP + 2 * std.TTI_CHIPS)
 
 
 def _onecarrier():
-    carrier = Carrier(0, 100, gains("onecarrier/0"))
-    tti = Tti(0, 0, (carrier,), (tb_user(0, 0, 5, 5, False, 6000),))
-    return Case("onecarrier", "carrier 0, one user on five 16QAM codes",
-                (tti,), tti.first_chip + std.TTI_CHIPS)
+    user = tb_user(0, 0, 5, 5, False, 6000)
+    ttis = (Tti(0, 0, (Carrier(0, 100, gains("onecarrier/0")),), (user,)),
+            Tti(0, 1, (Carrier(0, 100, gains("onecarrier/b/0")),), (user,)))
+    return Case("onecarrier", "carrier 0, one user on five 16QAM codes, two TTIs",
+                ttis, ttis[-1].first_chip + std.TTI_CHIPS)
 
 
 def _small():

@@ -63,6 +63,18 @@ class Cases(unittest.TestCase):
             self.assertTrue(user.mod64 and user.s == 1 and user.r == 0 and user.b == 0)
         self.assertEqual(sum(u.count for u in tti.users), 60)
 
+    def test_power_cases(self):
+        end = std.TTI_FIRST_CHIP + 2 * std.TTI_CHIPS
+        self.assertEqual(case("idle").ttis, ())
+        self.assertEqual(case("idle").chips, end)
+        for name in ("workload", "onecarrier"):
+            first, second = case(name).ttis
+            self.assertEqual(case(name).chips, end)
+            self.assertEqual([(t.frame, t.subframe) for t in (first, second)], [(0, 0), (0, 1)])
+            self.assertEqual(first.users, second.users)
+            self.assertEqual([c.code for c in first.carriers], [c.code for c in second.carriers])
+            self.assertTrue(all(a.gains != b.gains for a, b in zip(first.carriers, second.carriers)))
+
     def test_mixed(self):
         ttis = case("mixed").ttis
         self.assertLessEqual(len(ttis), 4)
