@@ -198,8 +198,17 @@ module hstx_cmb
   end
 
   // The carrier follows the ring and changes every seven cycles even at idle,
-  // so it stays on the ungated clock.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // so its gate sits on the root clock and opens only when it changes.
+  logic bound_gclk;
+
+  hstx_cg u_cg_bound (
+    .clk         (clk),
+    .enable      (bound.carrier != bound_car),
+    .test_enable (scan_en),
+    .gclk        (bound_gclk)
+  );
+
+  always_ff @(posedge bound_gclk or negedge rst_n) begin
     if (!rst_n) bound_car <= '0;
     else        bound_car <= bound.carrier;
   end

@@ -327,9 +327,19 @@ module hstx_cmb_sum
     end
   end
 
-  // Valid and carrier step every seven cycles even at idle, so they stay on
-  // the ungated clock.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Valid and carrier step every seven cycles even at idle, so their gate sits on the
+  // root clock, outside the unit gate, and opens on the two cycles of each seven in
+  // which they can change.
+  logic strobe_gclk;
+
+  hstx_cg u_cg_strobe (
+    .clk         (clk),
+    .enable      (out_now | smp_valid),
+    .test_enable (scan_en),
+    .gclk        (strobe_gclk)
+  );
+
+  always_ff @(posedge strobe_gclk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid   <= 1'b0;
       smp_carrier <= '0;

@@ -82,6 +82,7 @@ module hstx_in
     .fab_rst_n (fab_rst_n),
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .fab_hold  (fab_hold),
     .fab_cut   (fab_cut),
     .clk_hold  (clk_hold)

@@ -4,6 +4,7 @@ module hstx_in_reset (
   input  logic fab_rst_n,
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic fab_hold,     // write pointer at zero, fab_ready low
   output logic fab_cut,      // the main side asked: drop the rest of the packet in progress
   output logic clk_hold      // read pointer at zero, parser back to a header
@@ -35,7 +36,18 @@ module hstx_in_reset (
     .q     (clk_ack_seen)
   );
 
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+  // The request registers change only around a reset, so each side's sit behind a gate that opens on
+  // their load conditions.
+  logic fab_request_gclk;
+
+  hstx_cg u_cg_fab_request (
+    .clk         (fab_clk),
+    .enable      (clk_ack_seen),
+    .test_enable (scan_en),
+    .gclk        (fab_request_gclk)
+  );
+
+  always_ff @(posedge fab_request_gclk or negedge fab_rst_n) begin
     if (!fab_rst_n)        fab_req_q <= 1'b1;
     else if (clk_ack_seen) fab_req_q <= 1'b0;
   end
@@ -61,20 +73,36 @@ module hstx_in_reset (
   // An acknowledge left high by a reset shortly before must not end this request. The fabric side
   // answers within three fab_clk cycles (37.5 ns), and after this wait the first acknowledge accepted
   // was sampled at least 47 ns after the request rose, even for the shortest rst_n.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)               guard_q <= 2'd0;
-    else if (guard_q != 2'd3) guard_q <= guard_q + 2'd1;
+  logic guard_load;
+  logic request_load;
+  logic done_load;
+  logic clk_request_gclk;
+
+  assign guard_load   = guard_q != 2'd3;
+  assign request_load = (guard_q == 2'd3) && fab_ack_seen;
+  assign done_load    = !clk_req_q && !fab_ack_seen;
+
+  hstx_cg u_cg_clk_request (
+    .clk         (clk),
+    .enable      (guard_load | request_load | (done_load & ~clk_done_q)),
+    .test_enable (scan_en),
+    .gclk        (clk_request_gclk)
+  );
+
+  always_ff @(posedge clk_request_gclk or negedge rst_n) begin
+    if (!rst_n)          guard_q <= 2'd0;
+    else if (guard_load) guard_q <= guard_q + 2'd1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)                                   clk_req_q <= 1'b1;
-    else if ((guard_q == 2'd3) && fab_ack_seen)   clk_req_q <= 1'b0;
+  always_ff @(posedge clk_request_gclk or negedge rst_n) begin
+    if (!rst_n)            clk_req_q <= 1'b1;
+    else if (request_load) clk_req_q <= 1'b0;
   end
 
   // reads start once the fabric side has seen the request fall, so its pointer is settled at zero
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)                           clk_done_q <= 1'b0;
-    else if (!clk_req_q && !fab_ack_seen) clk_done_q <= 1'b1;
+  always_ff @(posedge clk_request_gclk or negedge rst_n) begin
+    if (!rst_n)         clk_done_q <= 1'b0;
+    else if (done_load) clk_done_q <= 1'b1;
   end
 
   assign clk_hold = ~clk_done_q | fab_req_seen;

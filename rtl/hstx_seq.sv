@@ -110,13 +110,15 @@ module hstx_seq
   logic pulse_enable;
   logic sym_start_next;
   logic accept_next;
+  logic strobe_err_next;
 
-  assign sym_start_next = start | sym_end;
-  assign accept_next    = (valid | start) & ~late_next & ~hold_next;
+  assign sym_start_next  = start | sym_end;
+  assign accept_next     = (valid | start) & ~late_next & ~hold_next;
+  assign strobe_err_next = valid & ((tm_frame ^ frame_end) | (tm_tti ^ tti_next));
 
   assign pulse_enable = (tti_next ^ tti_start) | (switch_next ^ switch_now) | (clear_next ^ clear_now)
                       | (sym_start_next ^ sym_start) | (late_next ^ late) | (hold_next ^ hold)
-                      | (accept_next ^ accept);
+                      | (accept_next ^ accept) | (strobe_err_next ^ strobe_err);
 
   hstx_cg u_cg_pulse (
     .clk         (clk),
@@ -146,11 +148,9 @@ module hstx_seq
   end
 
   // STROBE CHECK
-  // tm_frame and tm_tti are sampled every cycle, so the check stays on the
-  // ungated clock.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pulse_gclk or negedge rst_n) begin
     if (!rst_n) strobe_err <= 1'b0;
-    else        strobe_err <= valid & ((tm_frame ^ frame_end) | (tm_tti ^ tti_next));
+    else        strobe_err <= strobe_err_next;
   end
 
 endmodule
