@@ -32,6 +32,8 @@ STAGING             = u_stg
 WINDOW              = u_win
 FABRIC_UNIT         = u_in
 SEQUENCER_UNIT      = u_seq
+# The unit, carrier and memory gates on clk, by instance name. u_in's gate on fab_clk stays with u_in.
+ROOT_GATES          = *.u_cg_unit.u_cell *.u_cg_carrier.u_cell u_cg_tti_*.u_cell u_cg_staging.u_cell u_cg_window.u_cell
 CORE_UTILIZATION    = 53
 CORE_ASPECT         = 1.6
 CORE_MARGIN         = 10
@@ -72,6 +74,8 @@ PLACE_DENSITY        = 0.60
 # With the unit gates, vertical wires out of the fabric band's south edge overflowed one gcell by one
 # track at 0.58.
 FABRIC_PLACE_DENSITY = 0.56
+FABRIC_EDGE_DEPTH    = 15
+FABRIC_EDGE_DENSITY  = 0.35
 MIN_ROUTING_LAYER    = Metal2
 MAX_ROUTING_LAYER    = Metal5
 SETUP_SLACK_MARGIN   = 0.05

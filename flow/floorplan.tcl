@@ -161,7 +161,21 @@ if {$pathless > 0.1 * $cells} {
   error "$pathless of $cells cells carry no module path, so the fences cannot hold whole units"
 }
 
-set fabric_insts [unit_insts $::env(FABRIC_UNIT)]
+# The first-level clock gates of clk sit beside the clock pins with the sequencer, so that the part of
+# the tree that runs at idle stays in that corner and each gate's long branch runs only when it is open.
+set root_gates {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(ROOT_GATES) {
+    if {[string match $pattern [plain_name $inst]]} { lappend root_gates $inst }
+  }
+}
+puts "first-level clock gates beside the clock pins: [llength $root_gates]"
+if {[llength $root_gates] == 0} { error "no instance matches ROOT_GATES" }
+
+set fabric_insts {}
+foreach inst [unit_insts $::env(FABRIC_UNIT)] {
+  if {$inst ni $root_gates} { lappend fabric_insts $inst }
+}
 set fabric_area [cell_area $fabric_insts]
 set fabric_y0 [expr {$staging_y + $staging_height + 2 * $halo}]
 set corner_box [list $core_lx $fabric_y0 [expr {$strip_x0 - $halo}] $core_uy]
@@ -178,7 +192,7 @@ fence fabric_fence [list $corner_box $band_box] $fabric_insts
 puts [format "fabric unit: %.0f um2 of cells in %.0f um2 of fence" $fabric_area [expr {$corner_area + $band_width * $band_depth}]]
 
 set sequencer_box [list $core_lx $core_ly [expr {$strip_x0 - 2 * $halo}] [expr {$staging_y - 2 * $halo}]]
-fence sequencer_fence [list $sequencer_box] [unit_insts $::env(SEQUENCER_UNIT)]
+fence sequencer_fence [list $sequencer_box] [concat [unit_insts $::env(SEQUENCER_UNIT)] $root_gates]
 
 set depth $::env(DOUT_DEPTH)
 set wrapper_number 0
