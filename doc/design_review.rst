@@ -250,24 +250,54 @@ Later findings
        other clock's flops and was held to the 9.3 ns crossing bound.
      - serious
      - Shift mode takes both clock pins as the tester's one shift clock,
-       with scan_en held high. That view shows 44 to 57 hold misses of up
-       to 0.23 ns between the two clock trees, which the flow does not yet
-       repair.
-     - sign-off slack in shift mode
-     - open
+       with scan_en held high. That view showed 44 to 57 hold misses of up
+       to 0.23 ns between the two clock trees, so the layout stages after
+       the tree now time and repair shift mode beside mission mode.
+     - sign-off slack in shift mode (run 07 onwards)
+     - passes
    * - L4
-     - Idle power is 60.4% of full load and one carrier 64.7%, against 15%
-       and 40%, because the clock tree up to the 320 leaf gates runs at
+     - Idle power was 60.4% of full load and one carrier 64.7%, against 15%
+       and 40%, because the clock tree up to the 320 leaf gates ran at
        idle.
      - serious
-     - None yet. Gates high in the tree, as the plan has them, are the next
-       step.
+     - Unit, carrier and memory gates above the leaf gates, each enabled by
+       the OR of the gates below it; registers that sat on the root clock
+       moved behind gates of their own; the cycle ring decoded from the
+       phase. Power is averaged over the steady-state TTI, as the plan
+       defines it.
      - make power-points
-     - open
+     - see the README
    * - L5
      - The eleven bench runs take about 90 s in the simulator, against the
        aim of 40 s, mostly for the 320 gated clock domains.
      - minor
      - None yet.
      - bench run times
+     - open
+   * - L6
+     - With the unit gates, one vertical gcell edge at the fabric band's
+       south edge was over its reduced capacity by one track at global
+       route, and the flow stopped before detailed routing.
+     - minor
+     - Metal4 keeps 0.15 of its tracks for detailed routing in place of
+       0.2; the fabric band's placement density is 0.56.
+     - global route of every later layout (0 congested gcells)
+     - passes
+   * - L7
+     - The IR-drop figure fed every TopMetal1 strap along its length, which
+       the chip does not do.
+     - minor
+     - Feed points only where the chip's TopMetal2 straps, assumed 200 um
+       apart per net in the integration notes, cross the block's straps.
+     - sign-off ir with signoff/hstx.feeds.toml
+     - passes
+   * - L8
+     - Two mutants survive the bench: one in the next-subframe sum of the
+       descriptor table, which is equivalent in the whole design because
+       the subframe never leaves 0 to 4, and one that makes the parser take
+       a header one cycle later after the first tm_frame, which the
+       interface note leaves open.
+     - minor
+     - None in the RTL; the reasons stand in tb/README.rst.
+     - sign-off mutants
      - open

@@ -419,27 +419,38 @@ hang below them. u_in has one unit gate on clk and one on fab_clk.
   gates while a unit has nothing to do.
 - A register without a load condition of its own sits behind a gate that
   opens when its next value differs from the one it holds.
-- The macro and read-data gates of the memory wrappers stay on the root
-  clock, so that the macros' clock pins stay early in the tree.
+- The memory wrappers hang below four more gates of the same kind, one
+  for each TTI set (u_cg_tti_south above u_tti0 to u_tti2, u_cg_tti_north
+  above u_tti3 to u_tti5), one above the staging memory (u_cg_staging) and
+  one above the window (u_cg_window). Each wrapper gives the OR of its
+  three gate enables (macro, read register and read data) as
+  clock_request.
 - Every clock gate is sg13g2_slgcp_1, with scan_en on its test enable.
 
-These registers stay on the root clock, because they change on most cycles
-or must see every edge:
+Only these registers stay on the root clocks, because they change on every
+cycle or must see every edge:
 
 =================================================  =====  ===========================
 register                                           flops  reason
 =================================================  =====  ===========================
-u_seq.phase, u_seq.strobe_err                      6      count or sample every cycle
-u_cmb.ring, u_cmb.bound_car                        30     follow the phase every cycle
-u_cmb.u_sum.smp_valid, smp_carrier                 3      pulse every 7 cycles, idle too
+u_seq.phase                                        5      counts every cycle
 synchronizer stages in u_in (FIFO pointers,        36     the other clock drives them
 error flags, reset handshake)
-u_in.u_reset request, done and guard registers     5      change only around a reset
 u_rst_clk, u_rst_fab                               4      reset synchronizers
 =================================================  =====  ===========================
 
-That is 84 of the 9,567 flops. The root clock also reaches the 12 unit,
-carrier and sequencer gates and the 24 gates of the memory wrappers.
+That is 45 of the 9,539 flops. The root clocks also reach the 12 unit,
+carrier and sequencer gates, the four memory gates and four leaf gates of
+registers that change on a few cycles of each chip or only around a reset
+(u_cmb.bound_car, smp_valid and smp_carrier, and the reset handshake's
+request registers on each clock). The combiner's cycle ring (ring, one bit
+for each of the 28 cycles of a chip) is decoded from the sequencer's phase,
+which it equals in every cycle, so that it needs no flops.
+
+The unit, carrier and memory gates of clk are placed with the sequencer
+beside the clock pins in the southwest corner. The part of the tree that
+runs at idle then stays short, and each gate's long branch runs only while
+the gate is open.
 
 Memories
 --------

@@ -2,13 +2,15 @@ include = ["signoff/hstx.limits.toml", "signoff/hstx.feeds.toml"]
 design = "design.json"
 
 # The power check runs the workload unless -D power_run names another run of the bench. Every run is
-# averaged from the start of the first TTI's build slot to its end, a time that the bench prints.
+# averaged over its steady-state TTI, the first TTI on air while the second is built, whose start and
+# end the bench prints.
 [vars]
 power_run = "test=workload"
 
 [power]
 workload = "$power_run"
 from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 [files]
 synth = "build/flow/synth/hstx.v"
