@@ -37,10 +37,10 @@ ROOT_GATES          = *.u_cg_unit.u_cell *.u_cg_carrier.u_cell u_cg_tti_*.u_cell
 CORE_UTILIZATION    = 53
 CORE_ASPECT         = 1.6
 CORE_MARGIN         = 10
-# The outline frozen with the RTL: the netlist of the freeze at 53% and 1.6:1 gave this die and core
-# (um), the core 2,739.36 x 1,708.56 on the site and row grid.
-DIE_AREA            = 0 0 2759.51 1732.195
-CORE_AREA           = 10.08 11.34 2749.44 1719.90
+# The outline frozen with the RTL: the netlist of the freeze (2,480,999 um2 of cells and macros) at 53%
+# and 1.6:1 gave this die and core (um), the core 2,736.48 x 1,708.56 on the site and row grid.
+DIE_AREA            = 0 0 2756.75 1730.47
+CORE_AREA           = 10.08 11.34 2746.56 1719.90
 MACRO_HALO          = 10
 MACRO_GAP           = 20
 WINDOW_CHANNEL      = 120
