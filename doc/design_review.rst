@@ -268,8 +268,9 @@ Later findings
      - make power-points
      - see the README
    * - L5
-     - The eleven bench runs take about 90 s in the simulator, against the
-       aim of 40 s, mostly for the 320 gated clock domains.
+     - The eleven bench runs take about 95 s in the simulator, against the
+       aim of 40 s, mostly for the 380 gated clock domains and the two-TTI
+       power cases.
      - minor
      - None yet.
      - bench run times

@@ -81,6 +81,25 @@ mix in about 65,000 cycles, builds the full-load TTI in 28,800 cycles, and
 comes within 2.1% of 30,000, so we use it. The staging port carries 2 L / 64
 = 0.19 of its cycles at L = 6 and sets no bound below L = 32.
 
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen at commit 8f45071. Its netlist holds 31,162 logic cells
+(9,539 flops and 380 clock gates among them) and 2,480,999 um2 of cells and
+macros. At 53% utilization and a core of 1.6:1 this gives the outline that
+the floorplan now takes as fixed numbers:
+
+==========  ====================  ==============
+outline     width x height (um)   area (mm2)
+==========  ====================  ==============
+die         2,756.75 x 1,730.47   4.770
+core        2,736.48 x 1,708.56   4.675
+==========  ====================  ==============
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and the outline is computed again only if the netlist's area moves by more
+than the margin that the layout keeps.
+
 Build path
 ----------
 

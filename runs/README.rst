@@ -3,10 +3,11 @@ Runs
 
 These are the layout runs of ``hstx`` that decided something, failed ones
 included. Each has a short record with the lines of the reports it rests on.
-Figures are at the slow corner (slow_1p08V_125C), mode func, with ideal
-clocks and placement parasitics, from ``build/flow/reports/6_summary.rpt``
-and ``6_area.rpt``. Congestion is the count of overflowing gcells in the
-global route that ``place.tcl`` runs as an estimate.
+Setup figures are at the slow corner (slow_1p08V_125C) in mode func. Up to
+run 03 they come with ideal clocks and placement parasitics from
+``build/flow/reports/6_summary.rpt`` and ``6_area.rpt``, and congestion is
+the count of overflowing gcells in the estimate that ``place.tcl`` runs.
+Later runs count them in the global route stage.
 
 =====  ======================  ==========  ========  =======  ===============  ==========  =====  =============  ==========
 Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS   Congested   DRC    Cell area      RTL commit
@@ -24,12 +25,22 @@ Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS   C
                                                                   (fast)                          59%
 06     second whole sign-off   sign-off    +0.857    0.000    +0.055 / 0       0           0      2,732,809,     d3417c5
        (SIGNOFF OPEN)                                             (func, fast)                    59%
+07     shift mode repaired,    sign-off    +0.822    0.000    +0.054 / 0       0           0      not kept       75e0fe4
+       chip feed points        slack, ir                          (fast)
+08     unit and carrier gates  GDS         +0.790    0.000    +0.065 / 0       0           0      2,750,633,     714531e
+                                                                  (fast)                          59%
+09     third whole sign-off    sign-off    +0.784    0.000    +0.065 / 0       0           0      2,750,633,     714531e
+       (SIGNOFF PASS)                                             (func, fast)                    59%
+10     memory gates, gates     GDS         +0.798    0.000    +0.079 / 0       0           0      2,748,447,     8f45071
+       beside the clock pins                                      (fast)                          59%
 =====  ======================  ==========  ========  =======  ===============  ==========  =====  =============  ==========
 
 The RTL commit names the text that was synthesized. The flow changes that
-each record describes were not committed when the run was made. DRC counts
-the legality findings of ``check_placement``, because no router has run yet.
-Hold is not repaired before the clock tree.
+each record describes were not always committed when the run was made. For
+runs 01 to 03, which stop at placement, DRC counts the legality findings of
+``check_placement`` and hold is not yet repaired. From run 04 on, timing is
+after extraction (``10_summary.rpt``) and DRC counts the router's
+violations. Sign-off runs give the sign-off command's own slack.
 
 Records:
 
@@ -40,7 +51,12 @@ Records:
 - ``03-fabric-fence.rst``, the congestion at the staging memory's corner and
   its fix,
 - ``04-routed.rst``, the first layout through clock tree, routing and GDS,
-- ``05-first-signoff.rst``, the first whole sign-off run and its fixes.
+- ``05-first-signoff.rst``, the first whole sign-off run and its fixes,
+- ``07-shift-hold.rst``, hold in shift mode and the chip's feed points,
+- ``08-unit-gates.rst``, the unit and carrier gates and the third whole
+  sign-off run (run 09),
+- ``10-idle-power.rst``, the changes that brought idle power under its
+  limit.
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
