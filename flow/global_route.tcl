@@ -4,6 +4,38 @@ source flow/corners.tcl
 read_built_stage {slow fast}
 set reports $::env(REPORTS_DIR)
 
+# MEMORY INPUT DIODES
+# Sign-off counts the Metal2 inside each memory input pin, which the router's antenna check leaves out,
+# and found two address nets of a TTI memory at ratios of 205 and 209 against 200. The address and
+# control inputs, whose nets come the farthest, get a diode beside their pins, and legalization finds
+# each a site. A diode on all 565 signal inputs crowded the channels and overflowed global route.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match A_ADDR* $pin_name] && $pin_name ni {A_MEN A_WEN A_REN}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set constant 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]} { set constant 1 }
+    }
+    if {$constant} continue
+    set diode [odb::dbInst_create $block $diode_master "memory_diode_[incr diodes]"]
+    set pin [$iterm getBBox]
+    $diode setLocation [$pin xMin] [expr {[$pin yMin] - [dbu 2.0]}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+}
+puts "memory input diodes: $diodes"
+global_connect
+detailed_placement
+
 # ROUTING RESOURCES
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
