@@ -150,17 +150,36 @@ proc region_boxes {name} {
   if {$region eq "NULL"} { finding "region $name is missing"; return {} }
   lmap box [$region getBoundaries] { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
 }
-foreach {unit region} [list $::env(FABRIC_UNIT) fabric_fence $::env(SEQUENCER_UNIT) sequencer_fence] {
-  set boxes [region_boxes $region]
+# The first-level clock gates of clk (ROOT_GATES) belong to the sequencer's corner whatever unit they
+# come from, so they are judged there and left out of their own unit's count.
+set root_gates {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(ROOT_GATES) {
+    if {[string match $pattern [plain_name $inst]]} { lappend root_gates $inst; break }
+  }
+}
+if {![llength $root_gates]} { finding "no instance matches ROOT_GATES" }
+proc outside_count {insts boxes} {
   set outside 0
-  set insts [unit_insts $unit]
-  if {![llength $insts]} { finding "$unit has no cells" }
   foreach inst $insts {
     lassign [box_of $inst] x0 y0 x1 y1
     if {![inside_any [list $x0 $y0] $boxes] || ![inside_any [list $x1 $y1] $boxes]} { incr outside }
   }
+  return $outside
+}
+foreach {unit region} [list $::env(FABRIC_UNIT) fabric_fence $::env(SEQUENCER_UNIT) sequencer_fence] {
+  set boxes [region_boxes $region]
+  set insts {}
+  foreach inst [unit_insts $unit] {
+    if {$inst ni $root_gates} { lappend insts $inst }
+  }
+  if {![llength $insts]} { finding "$unit has no cells" }
+  set outside [outside_count $insts $boxes]
   if {$outside} { finding "$outside cells of $unit lie outside $region" }
 }
+set outside [outside_count $root_gates [region_boxes sequencer_fence]]
+puts "first-level clock gates: [llength $root_gates], $outside outside sequencer_fence"
+if {$outside} { finding "$outside first-level clock gates lie outside sequencer_fence" }
 # Density over the fabric fence in square bins of twenty rows, as the area of cells over the area of
 # rows, each clipped to the fence and the bin.
 set bin [expr {20 * $row_height}]
