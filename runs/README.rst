@@ -33,6 +33,9 @@ Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS   C
        (SIGNOFF PASS)                                             (func, fast)                    59%
 10     memory gates, gates     GDS         +0.798    0.000    +0.079 / 0       0           0      2,748,447,     8f45071
        beside the clock pins                                      (fast)                          59%
+11     frozen outline, memory  sign-off    +0.978    0.000    +0.095 / 0       0           0      2,755,336,     8f45071
+       pin diodes (SIGNOFF                                        (func, fast)                    59%
+       PASS)
 =====  ======================  ==========  ========  =======  ===============  ==========  =====  =============  ==========
 
 The RTL commit names the text that was synthesized. The flow changes that
@@ -56,7 +59,9 @@ Records:
 - ``08-unit-gates.rst``, the unit and carrier gates and the third whole
   sign-off run (run 09),
 - ``10-idle-power.rst``, the changes that brought idle power under its
-  limit.
+  limit,
+- ``11-final-signoff.rst``, the memory pin antennas and the whole sign-off
+  run on the frozen outline.
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
