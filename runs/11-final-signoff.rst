@@ -32,8 +32,10 @@ the gates named by ``ROOT_GATES`` in the sequencer's fence instead.
 Figures
 -------
 
-Commit 7cc4d0a, RTL of commit 8f45071, ``make signoff SIGNOFF_ARGS=--record
-THREADS=8`` (about 60 minutes, DRC the longest at 2,925 s):
+Layout and sign-off of commit c275b5e (the floorplan check's fix, 7cc4d0a,
+changes neither), RTL of commit 8f45071, ``make signoff
+SIGNOFF_ARGS=--record THREADS=8`` (about 60 minutes, DRC the longest at
+2,925 s):
 
 ==========================================  ============  ============  ============
 Figure                                      slow          typical       fast
