@@ -32,8 +32,9 @@ STAGING             = u_stg
 WINDOW              = u_win
 FABRIC_UNIT         = u_in
 SEQUENCER_UNIT      = u_seq
-# The unit, carrier and memory gates on clk, by instance name. u_in's gate on fab_clk stays with u_in.
-ROOT_GATES          = *.u_cg_unit.u_cell *.u_cg_carrier.u_cell u_cg_tti_*.u_cell u_cg_staging.u_cell u_cg_window.u_cell
+# Every clock gate on clk outside the sequencer but u_in's reset request gate, by instance name. u_in's
+# gate on fab_clk and that request gate stay beside the synchronizers, which the root clock reaches anyway.
+ROOT_GATES          = *.u_cg_unit.u_cell *.u_cg_carrier.u_cell u_cg_tti_*.u_cell u_cg_staging.u_cell u_cg_window.u_cell u_cmb.u_cg_bound.u_cell u_cmb.u_sum.u_cg_strobe.u_cell
 CORE_UTILIZATION    = 53
 CORE_ASPECT         = 1.6
 CORE_MARGIN         = 10
@@ -72,9 +73,10 @@ SCAN_CLOCKS = clk clk clk clk clk clk clk fab_clk
 # PLACEMENT
 PLACE_DENSITY        = 0.60
 # With the unit gates, vertical wires out of the fabric band's south edge overflowed one gcell by one
-# track at 0.58.
+# track at 0.58. A 15 um strip below that edge at 35% was enough until the combiner's bound and strobe
+# gates joined the others at the clock pins, when four gcells there overflowed again.
 FABRIC_PLACE_DENSITY = 0.56
-FABRIC_EDGE_DEPTH    = 15
+FABRIC_EDGE_DEPTH    = 25
 FABRIC_EDGE_DENSITY  = 0.35
 MIN_ROUTING_LAYER    = Metal2
 MAX_ROUTING_LAYER    = Metal5
