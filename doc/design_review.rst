@@ -293,12 +293,15 @@ Later findings
      - sign-off ir with signoff/hstx.feeds.toml
      - passes
    * - L8
-     - Two mutants survive the bench: one in the next-subframe sum of the
-       descriptor table, which is equivalent in the whole design because
-       the subframe never leaves 0 to 4, and one that makes the parser take
-       a header one cycle later after the first tm_frame, which the
-       interface note leaves open.
+     - Four mutants of the draw on the frozen RTL survive the bench (17,
+       102, 104 and 109): an inverted term in u_in's unit gate enable, the
+       lost resets of cur_valid in selection and build_done in collection,
+       and an inverted clear of selection's input buffer. Each is argued to
+       change no output with scan_en low, and runs with each mutant applied
+       gave the same outputs as the RTL in every cycle.
      - minor
-     - None in the RTL; the reasons stand in tb/README.rst.
-     - sign-off mutants
-     - open
+     - None in the RTL. The errors run now aborts a build with words in
+       selection, the condition of mutant 104; the reasons stand in
+       tb/README.rst.
+     - sign-off mutants, run 12
+     - open, argued without a test
