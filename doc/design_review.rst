@@ -131,8 +131,8 @@ First review
      - minor
      - Not changed in the limits. Our own script measures insertion delay to
        every sink at every corner.
-     - our clock check on the final layout of run 11 (2.215 ns insertion,
-       0.343 ns skew at the slow corner, memories' clock pins included)
+     - our clock check on the final layout of run 12 (2.286 ns insertion,
+       0.334 ns skew at the slow corner, memories' clock pins included)
      - passes
    * - R14
      - The 1024x64 gives data 7.27 to 7.41 ns after its clock at the slow
@@ -140,8 +140,8 @@ First review
      - serious
      - Every memory's read data is registered in flops at its pin edge with
        nothing in between, and the macro clock is planned with the tree.
-     - run 11 (worst setup path is the read of u_tti3 into its dout_q at
-       +0.978 ns, the TTI dout_q flops a mean of 23 to 38 um from the pins)
+     - run 12 (worst setup path is the read of u_tti0 into its dout_q at
+       +0.935 ns, the TTI dout_q flops a mean of 22 to 49 um from the pins)
      - passes
    * - R15
      - The plan called rho = 3 a rate-1/3 code sent whole, where it is the
@@ -265,8 +265,8 @@ Later findings
        moved behind gates of their own; the cycle ring decoded from the
        phase. Power is averaged over the steady-state TTI, as the plan
        defines it.
-     - make power-points, run 11 (idle 14.7%, one carrier 26.1%)
-     - passes, with a small idle margin
+     - make power-points, run 12 (idle 13.8%, one carrier 25.3%)
+     - passes
    * - L5
      - The eleven bench runs take about 95 s in the simulator, against the
        aim of 40 s, mostly for the 380 gated clock domains and the two-TTI

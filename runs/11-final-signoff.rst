@@ -96,5 +96,5 @@ northwest corner and two gates of u_cmb (``u_cg_bound``,
 ``u_sum.u_cg_strobe``) near the middle of the band, so two long branches
 toggle at idle.
 
-.. image:: routed.png
-   :width: 640
+Run 12 moved the two combiner gates to the clock pins. Its picture replaced
+this run's in ``routed.png``.

@@ -36,6 +36,9 @@ Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS   C
 11     frozen outline, memory  sign-off    +0.978    0.000    +0.095 / 0       0           0      2,755,336,     8f45071
        pin diodes (SIGNOFF                                        (func, fast)                    59%
        PASS)
+12     combiner gates at the   sign-off    +0.935    0.000    +0.090 / 0       0           0      2,749,240,     8f45071
+       clock pins (SIGNOFF                                        (func, fast)                    59%
+       PASS)
 =====  ======================  ==========  ========  =======  ===============  ==========  =====  =============  ==========
 
 The RTL commit names the text that was synthesized. The flow changes that
@@ -61,7 +64,9 @@ Records:
 - ``10-idle-power.rst``, the changes that brought idle power under its
   limit,
 - ``11-final-signoff.rst``, the memory pin antennas and the whole sign-off
-  run on the frozen outline.
+  run on the frozen outline,
+- ``12-root-branches.rst``, the last long root branches and the whole
+  sign-off run of the layout that is signed off.
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
