@@ -20,16 +20,16 @@ export THREADS DESIGN_TOP SDC_FILE SIGNOFF_DIR SYNTH_DIR RESULTS_DIR REPORTS_DIR
 export TECH_LEF SC_LEF STD_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW RC_FILE TRACKS_FILE
 export SYNTH_DONT_USE SYNTH_EFFORT SYNTH_INCLUDES SYNTH_DEFINES
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA MACRO_HALO MACRO_GAP WINDOW_CHANNEL ROW_MIN_WIDTH
-export FABRIC_DENSITY FABRIC_FENCE_FACTOR DOUT_DEPTH TTI_NORTH TTI_SOUTH STAGING WINDOW FABRIC_UNIT SEQUENCER_UNIT ROOT_GATES
+export FABRIC_DENSITY FABRIC_FENCE_FACTOR DOUT_DEPTH TTI_NORTH TTI_SOUTH STAGING WINDOW FABRIC_UNIT FABRIC_FREE SEQUENCER_UNIT ROOT_GATES
 export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH
-export SCAN_CHAINS SCAN_CLOCKS PLACE_DENSITY FABRIC_PLACE_DENSITY FABRIC_EDGE_DEPTH FABRIC_EDGE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export SCAN_CHAINS SCAN_CLOCKS PLACE_DENSITY FABRIC_PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SETUP_SLACK_MARGIN
 export SIGNOFF_MODE = func
 
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
 COMMON = flow/common.tcl flow/config.mk $(SDC_FILE) $(TOOL_FILES) Makefile
 
-.PHONY: all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final signoff power-points ci units signoff-bench signoff-early clean FORCE
+.PHONY: all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final edge-usage signoff power-points ci units signoff-bench signoff-early clean FORCE
 .SECONDARY:
 all: place
 
@@ -110,6 +110,19 @@ picture-final: $(BUILD_DIR)/final/hstx.def
 	@grep -E '^picture' $(LOG_DIR)/picture_final.log
 	@! grep -q '^picture: failed' $(LOG_DIR)/picture_final.log
 	@test -s $(PICTURE_DIR)/final/placed.png || { echo "picture: the routed picture is missing"; exit 1; }
+
+# FENCE EDGE
+# Global-route usage by layer along the fabric fence's south edge, from the viewer's heat maps, and at
+# the span where run 12 came closest to overflow.
+EDGE_DIR       = $(BUILD_DIR)/edge
+EDGE_HOT_SPAN  = 770 864
+edge-usage: $(RESULTS_DIR)/8_global_route.odb
+	@mkdir -p $(EDGE_DIR)
+	rm -f $(EDGE_DIR)/*.csv
+	EDGE_DEF=$(RESULTS_DIR)/8_global_route.def EDGE_DIR=$(abspath $(EDGE_DIR)) \
+	  $(VIEW_RUN) flow/edge_usage.tcl > $(EDGE_DIR)/edge.log 2>&1 || (tail -20 $(EDGE_DIR)/edge.log; exit 1)
+	@grep '^edge: fabric' $(EDGE_DIR)/edge.log
+	python3 flow/edge_usage.py $(EDGE_DIR) $(EDGE_HOT_SPAN)
 
 $(SUM_DIR):
 	@mkdir -p $@

@@ -167,12 +167,9 @@ proc outside_count {insts boxes} {
   }
   return $outside
 }
-foreach {unit region} [list $::env(FABRIC_UNIT) fabric_fence $::env(SEQUENCER_UNIT) sequencer_fence] {
+foreach {unit region free} [list $::env(FABRIC_UNIT) fabric_fence $::env(FABRIC_FREE) $::env(SEQUENCER_UNIT) sequencer_fence {}] {
   set boxes [region_boxes $region]
-  set insts {}
-  foreach inst [unit_insts $unit] {
-    if {$inst ni $root_gates} { lappend insts $inst }
-  }
+  set insts [fenced_insts $unit $root_gates $free]
   if {![llength $insts]} { finding "$unit has no cells" }
   set outside [outside_count $insts $boxes]
   if {$outside} { finding "$outside cells of $unit lie outside $region" }

@@ -34,6 +34,21 @@ proc unit_insts {unit} {
   return $found
 }
 
+# A unit's cells for its fence, less the first-level clock gates and the parts that are placed freely.
+proc fenced_insts {unit excluded free} {
+  set found {}
+  foreach inst [unit_insts $unit] {
+    if {$inst in $excluded} continue
+    set name [plain_name $inst]
+    set placed_freely 0
+    foreach part $free {
+      if {[string first $part. $name] == 0 || [string first $part/ $name] == 0} { set placed_freely 1 }
+    }
+    if {!$placed_freely} { lappend found $inst }
+  }
+  return $found
+}
+
 proc read_libraries {} {
   read_liberty $::env(STD_LIB_SLOW)
   foreach lib $::env(MACRO_LIBS_SLOW) { read_liberty $lib }

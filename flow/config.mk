@@ -31,6 +31,10 @@ TTI_SOUTH           = u_tti0 u_tti1 u_tti2
 STAGING             = u_stg
 WINDOW              = u_win
 FABRIC_UNIT         = u_in
+# The next-descriptor table is written once a TTI from the parser's 61-bit head word, and its registers
+# feed selection and the combiner in parallel, 1,300 bits and more. Outside the fence its registers are
+# placed beside their readers, so only the write word and the load enables cross the fence's edge.
+FABRIC_FREE         = u_in.u_table
 SEQUENCER_UNIT      = u_seq
 # Every clock gate on clk outside the sequencer but u_in's reset request gate, by instance name. u_in's
 # gate on fab_clk and that request gate stay beside the synchronizers, which the root clock reaches anyway.
@@ -72,12 +76,8 @@ SCAN_CLOCKS = clk clk clk clk clk clk clk fab_clk
 
 # PLACEMENT
 PLACE_DENSITY        = 0.60
-# With the unit gates, vertical wires out of the fabric band's south edge overflowed one gcell by one
-# track at 0.58. A 15 um strip below that edge at 35% was enough until the combiner's bound and strobe
-# gates joined the others at the clock pins, when four gcells there overflowed again.
+# The fence's own density in global placement, which leaves room under FABRIC_DENSITY for repair buffers.
 FABRIC_PLACE_DENSITY = 0.56
-FABRIC_EDGE_DEPTH    = 25
-FABRIC_EDGE_DENSITY  = 0.35
 MIN_ROUTING_LAYER    = Metal2
 MAX_ROUTING_LAYER    = Metal5
 SETUP_SLACK_MARGIN   = 0.05

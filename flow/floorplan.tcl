@@ -172,10 +172,7 @@ foreach inst [$block getInsts] {
 puts "first-level clock gates beside the clock pins: [llength $root_gates]"
 if {[llength $root_gates] == 0} { error "no instance matches ROOT_GATES" }
 
-set fabric_insts {}
-foreach inst [unit_insts $::env(FABRIC_UNIT)] {
-  if {$inst ni $root_gates} { lappend fabric_insts $inst }
-}
+set fabric_insts [fenced_insts $::env(FABRIC_UNIT) $root_gates $::env(FABRIC_FREE)]
 set fabric_area [cell_area $fabric_insts]
 set fabric_y0 [expr {$staging_y + $staging_height + 2 * $halo}]
 set corner_box [list $core_lx $fabric_y0 [expr {$strip_x0 - $halo}] $core_uy]
