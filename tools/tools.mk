@@ -31,3 +31,7 @@ SIM_RUN  = $(SIM_TOOL) sim --threads 1
 
 # Four-state runs start every register and memory word at x, the simulator's default.
 SIM_X_RUN = $(SIM_TOOL) sim --threads 1
+
+# Gate-level runs read the kit's cell models with their specify blocks left out, so every cell
+# switches at zero delay. Shift timing is sign-off's.
+SIM_GATE_RUN = $(SIM_TOOL) sim --threads 1 -nospecify
