@@ -18,9 +18,14 @@ SCAN_NETLIST      ?= $(OWN_RESULTS)/6_place.v
 SCAN_CHAIN_REPORT ?= $(OWN_REPORTS)/5_scan_chains.rpt
 SCAN_SHIFT_DIR    ?= $(OWN_DIR)/scan_shift
 SCAN_SHIFT_PERIOD ?= 50.0
+SCAN_CELLS         = $(PDK_DIR)/libs.ref/sg13g2_stdcell/verilog
+SCAN_SRAM          = $(PDK_DIR)/libs.ref/sg13g2_sram/verilog
+SCAN_MODELS        = $(SCAN_CELLS)/sg13g2_udp.v $(SCAN_CELLS)/sg13g2_stdcell.v \
+                     $(MACROS:%=$(SCAN_SRAM)/%.v) $(SCAN_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 scan-shift:
-	@STD_LIB_SLOW="$(STD_LIB_SLOW)" MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW)" SCAN_CHAINS=$(SCAN_CHAINS) THREADS=$(OWN_THREADS) \
+	@test -n "$(SIM_GATE_RUN)" || { echo "scan-shift: tools/tools.mk sets no SIM_GATE_RUN"; exit 1; }
+	@SIM_GATE_RUN="$(SIM_GATE_RUN)" SCAN_MODELS="$(SCAN_MODELS)" SCAN_CHAINS=$(SCAN_CHAINS) \
 	  SCAN_SHIFT_PERIOD=$(SCAN_SHIFT_PERIOD) flow/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_SHIFT_DIR)
 
 # FOUR-STATE RESET

@@ -5,7 +5,7 @@ chain_report=$2
 work=$3
 chains=${SCAN_CHAINS:-8}
 period=${SCAN_SHIFT_PERIOD:-50.0}
-gate_model=${CLOCK_GATE_MODEL:-tb/cells/sg13g2_slgcp_1.sv}
+models=${SCAN_MODELS:-}
 
 fail() {
   echo "scan-shift: $*"
@@ -13,7 +13,9 @@ fail() {
   exit 1
 }
 
-for file in "$netlist" "$chain_report" "$gate_model" "$STD_LIB_SLOW" $MACRO_LIBS_SLOW tb/scan_shift_tb.sv; do
+test -n "${SIM_GATE_RUN:-}" || fail "no simulator command (SIM_GATE_RUN)"
+test -n "$models" || fail "no cell models (SCAN_MODELS)"
+for file in "$netlist" "$chain_report" $models tb/scan_shift_tb.sv; do
   test -s "$file" || fail "$file is missing or empty"
 done
 mkdir -p "$work" || fail "cannot make $work"
@@ -38,30 +40,22 @@ lengths=$(awk -v chains="$chains" -F'\t' '
   }' "$chain_report") || fail "$chain_report: $lengths"
 echo "scan-shift: $lengths"
 
-# CELL MODELS
-# Functions come from the kit's Liberty. The clock gate has no function there, so its model is our
-# own, and the memories are empty shells because shift mode never reads them.
+# FILE LIST
 {
-  echo "read_liberty -ignore_miss_func $STD_LIB_SLOW"
-  echo "write_verilog -noattr $work/cells.v"
-  for lib in $MACRO_LIBS_SLOW; do echo "read_liberty -lib $lib"; done
-  echo "write_verilog -noattr -blackboxes $work/memories.v"
-} > "$work/cells.ys"
-yosys -q -l "$work/cells.log" -s "$work/cells.ys" > /dev/null 2>&1 || fail "cell models, see $work/cells.log"
-grep -q '^module sg13g2_sdfrbpq_1' "$work/cells.v" || fail "no scan flop model in $work/cells.v"
-
-# BUILD
-verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --build-jobs "${THREADS:-2}" -O1 \
-  --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir "$work/obj" -o scan_shift_tb \
-  "$work/cells.v" "$work/memories.v" "$gate_model" "$netlist" tb/scan_shift_tb.sv > "$work/build.log" 2>&1 \
-  || { grep -m 10 '%Error' "$work/build.log"; fail "build failed, see $work/build.log"; }
+  echo "--timescale 1ns/1ps"
+  echo "--top scan_shift_tb"
+  for file in $models "$netlist" tb/scan_shift_tb.sv; do echo "$file"; done
+} > "$work/files.f"
 
 # SHIFT
-# Flops start random, so nothing before the first pattern bit reaches scan_out is judged.
-"$work/obj/scan_shift_tb" +verilator+rand+reset+2 +verilator+seed+7 $lengths +period_ns="$period" \
-  > "$work/shift.log" 2>&1
+# Every flop starts at x, so nothing before the first pattern bit reaches scan_out is judged, and a
+# chain that never flushes its x fails. The run takes seconds, so the 15-minute limit only stops a hang.
+timeout 900 $SIM_GATE_RUN -f "$work/files.f" $lengths +period_ns="$period" > "$work/shift.log" 2>&1
 status=$?
 grep '^SCAN' "$work/shift.log"
 last=$(grep '^SCAN \(PASS\|FAIL\)' "$work/shift.log" | tail -n 1)
-[ $status -eq 0 ] && [ "$last" = "SCAN PASS" ] || fail "exit $status, see $work/shift.log"
+if [ $status -ne 0 ] || [ "$last" != "SCAN PASS" ]; then
+  grep -m 10 -i -E 'error|fatal' "$work/shift.log"
+  fail "exit $status, see $work/shift.log"
+fi
 echo "scan-shift: PASS"
