@@ -29,7 +29,7 @@ export SIGNOFF_MODE = func
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
 COMMON = flow/common.tcl flow/config.mk $(SDC_FILE) $(TOOL_FILES) Makefile
 
-.PHONY: all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final signoff power-points ci units signoff-bench signoff-early clean FORCE
+.PHONY: all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final signoff power-points pin-table pin-table-check ci units signoff-bench signoff-early clean FORCE
 .SECONDARY:
 all: place
 
@@ -200,6 +200,19 @@ power-points:
 	  grep -q '^PASS  power' $(POWER_OUT)/$$point.log || { tail -n 20 $(POWER_OUT)/$$point.log; exit 1; }; \
 	done
 	python3 flow/power_points.py $(POWER_RUNS:%=$(POWER_OUT)/%/report.json)
+
+# PIN TABLES
+# The pin tables of the integration notes come from the final DEF and the constraints of mode func as the
+# last sign-off run read them. Neither is rebuilt here, so run make signoff first.
+PIN_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def
+PIN_SDC ?= $(SIGNOFF_FULL_OUT)/timing/func/typ_1p20V_25C/effective.sdc
+PIN_DOC ?= doc/integration.rst
+
+pin-table:
+	python3 flow/pin_table.py $(PIN_DEF) $(PIN_SDC) $(PIN_DOC)
+
+pin-table-check:
+	python3 flow/pin_table.py $(PIN_DEF) $(PIN_SDC) $(PIN_DOC) --check
 
 clean:
 	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(SUM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/final
