@@ -32,6 +32,30 @@ scan_in        in   8                 scan chain inputs
 scan_out       out  8                 scan chain outputs
 =============  ===  =====  =========  ==========================================
 
+Port timing
+~~~~~~~~~~~
+
+Input and output delays count from the mean arrival of their clock at the
+block's registers. In function mode they are:
+
+====================================  =======  ===  ========  ========
+ports                                 clock    dir  max (ns)  min (ns)
+====================================  =======  ===  ========  ========
+tm_frame, tm_tti                      clk      in   3.7       0.0
+smp_valid, smp_carrier, smp_i, smp_q  clk      out  3.7       0.0
+fab_valid, fab_data                   fab_clk  in   5.6       0.0
+fab_ready, fab_err                    fab_clk  out  6.2       0.0
+scan_in[0:6], scan_en, scan_mode      clk      in   3.72      0.0
+scan_out[0:6]                         clk      out  3.72      0.0
+scan_in[7], scan_en, scan_mode        fab_clk  in   5.0       0.0
+scan_out[7]                           fab_clk  out  5.0       0.0
+====================================  =======  ===  ========  ========
+
+The scan budgets are 40% of the clock period. ``rst_n`` and ``fab_rst_n``
+are asynchronous, so only their wire to the synchronizer is bounded, to one
+``clk`` period (9.3 ns). In shift mode every port is timed on the one shift
+clock with 20 ns (40% of 50 ns) of input or output delay.
+
 Timing frame
 ------------
 
