@@ -117,6 +117,7 @@ $(SUM_DIR):
 # TESTS
 include flow/route.mk
 include flow/own.mk
+include flow/handoff.mk
 include model/model.mk
 include tb/tb.mk
 include $(sort $(wildcard tests/unit/*/unit.mk))
