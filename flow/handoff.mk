@@ -22,7 +22,7 @@ HANDOFF_RUN       = THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(HANDOFF_DB) $(PNR_TO
 VIEWS_DIR   = views
 VIEWS_FILES = $(DESIGN_TOP).lef $(HANDOFF_CORNERS:%=$(DESIGN_TOP)_%.lib)
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-check
 
 handoff:
 	rm -rf $(HANDOFF_WORK)
@@ -82,3 +82,19 @@ handoff-views:
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_FILES:%=$(HANDOFF_DIR)/%) $(VIEWS_DIR)/
 
+# CHIP-LEVEL LOAD
+# The views as the chip reads them: LEF and a small top in the router, the GDS merged into that top,
+# the Liberty and SDC in a fresh timing session against the interface note's budgets, and the
+# activity files against the power reports. Scratch files go to build/handoff_check.
+HANDOFF_CHECK_DIR ?= build/handoff_check
+HANDOFF_ROUTER_THREADS ?= 4
+
+handoff-check:
+	@for file in $(DESIGN_TOP).lef $(DESIGN_TOP).gds $(DESIGN_TOP).v manifest.tsv; do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "handoff-check: $(HANDOFF_DIR)/$$file is missing, run make handoff"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_CHECK_DIR)
+	TECH_LEF=$(TECH_LEF) TRACKS_FILE=$(TRACKS_FILE) python3 flow/handoff_check.py --handoff $(HANDOFF_DIR) \
+	  --work $(HANDOFF_CHECK_DIR) --top $(DESIGN_TOP) --pnr "$(PNR_TOOL) -exit -no_splash" --pnr-check $(PNR_CHECK) \
+	  --router-threads $(HANDOFF_ROUTER_THREADS) --threads $(HANDOFF_THREADS) --block-def $(HANDOFF_DEF) \
+	  --gds-tech-lef $(firstword $(GDS_LEFS)) --layer-map $(GDS_MAP) --sdc $(SDC_FILE) --note doc/interface.rst
