@@ -73,3 +73,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the eight chains stitched after global placement"
+
+# HAND-OFF VIEWS
+# The abstract and the timing models that the chip reads, committed from make handoff.
+[[rebuilt]]
+committed = "views/hstx.lef"
+built = "build/handoff/hstx.lef"
+
+[[rebuilt]]
+committed = "views/hstx_slow.lib"
+built = "build/handoff/hstx_slow.lib"
+
+[[rebuilt]]
+committed = "views/hstx_typ.lib"
+built = "build/handoff/hstx_typ.lib"
+
+[[rebuilt]]
+committed = "views/hstx_fast.lib"
+built = "build/handoff/hstx_fast.lib"
