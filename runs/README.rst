@@ -67,6 +67,8 @@ Records:
   run on the frozen outline,
 - ``12-root-branches.rst``, the last long root branches and the whole
   sign-off run of the layout that is signed off.
+- ``handoff-views.rst``, the hand-off views of the run 12 layout and their
+  first load as the chip would read them.
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
