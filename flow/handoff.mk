@@ -1,10 +1,11 @@
 # HAND-OFF VIEWS
 # The block as a hard macro for the chip: merged GDS, LEF abstract, Liberty models and SPEF at three
 # corners, both netlists, the SDC of each mode and corner and the power reports. Every view comes from
-# the final layout in FINAL_DIR and the sign-off run on it, whichever stage wrote that layout.
+# the final layout in FINAL_DIR, whichever stage wrote it, from sign-off's extraction of that layout
+# and from the power runs of make power-points on it.
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_WORK     ?= build/handoff_work
-HANDOFF_SIGNOFF  ?= build/signoff/hstx
+HANDOFF_SIGNOFF  ?= build/signoff/handoff-rc
 HANDOFF_POWER    ?= build/signoff/power
 HANDOFF_THREADS  ?= 2
 HANDOFF_CORNERS   = slow typ fast
@@ -24,9 +25,15 @@ VIEWS_FILES = $(DESIGN_TOP).lef $(HANDOFF_CORNERS:%=$(DESIGN_TOP)_%.lib)
 
 .PHONY: handoff handoff-views handoff-check
 
+# Sign-off's parasitics group alone extracts every corner, so the views can be built ahead of the
+# whole sign-off run, whose rebuilt check compares them with the committed ones.
 handoff:
 	rm -rf $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_WORK)
+	python3 flow/handoff_files.py fresh --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) --def-key $(HANDOFF_DEF) \
+	  --corners $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RC_$(corner))) \
+	  || signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(HANDOFF_THREADS) --out $(HANDOFF_SIGNOFF) \
+	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || (tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1)
 	python3 flow/handoff_files.py inputs --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) --def-key $(HANDOFF_DEF) \
 	  --corners $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RC_$(corner))) \
 	  --files $(HANDOFF_DB) $(HANDOFF_DEF) $(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).gds > $(HANDOFF_WORK)/provenance.txt

@@ -22,32 +22,47 @@ def sha256(path):
 
 # INPUTS
 # Sign-off's parasitics are used only if its run read this very DEF and extracted every corner.
-def inputs(args):
-    for path in args.files:
-        if not os.path.isfile(path) or os.path.getsize(path) == 0:
-            fail(f"{path} is missing or empty")
+def parasitics_problem(args):
     report_path = os.path.join(args.signoff, "report.json")
     if not os.path.isfile(report_path):
-        fail(f"{report_path} is missing: run the sign-off command on this layout first")
+        return f"{report_path} is missing", None
     with open(report_path) as handle:
         report = json.load(handle)
     def_sum = sha256(args.def_file)
     if report.get("inputs", {}).get(args.def_key) != def_sum:
-        fail(f"{report_path} was not made from {args.def_file} as it is now")
+        return f"{report_path} was not made from {args.def_file} as it is now", report
     parasitics = report.get("checks", {}).get("parasitics", {}).get("status")
     if parasitics != "pass":
-        fail(f"{report_path} has no passed parasitics check ({parasitics})")
+        return f"{report_path} has no passed parasitics check ({parasitics})", report
     for corner in args.corners:
         spef = os.path.join(args.signoff, "parasitics", corner + ".spef")
         if not os.path.isfile(spef):
-            fail(f"{spef} is missing")
+            return f"{spef} is missing", report
+    return None, report
+
+
+def fresh(args):
+    problem, _ = parasitics_problem(args)
+    if problem:
+        print(f"handoff: {problem}, so sign-off extracts the parasitics again")
+        sys.exit(1)
+
+
+def inputs(args):
+    for path in args.files:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            fail(f"{path} is missing or empty")
+    problem, report = parasitics_problem(args)
+    if problem:
+        fail(problem)
+    def_sum = sha256(args.def_file)
     commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True)
     if commit.returncode != 0:
         fail("the checkout's commit is unknown")
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
     state = " with changes" if dirty.stdout.strip() else ""
     print(f"checkout {commit.stdout.strip()}{state},\n#   DEF sha256 {def_sum[:16]}, "
-          f"parasitics of sign-off run {args.signoff} ({report.get('verdict')})")
+          f"parasitics of sign-off's run in {args.signoff}")
 
 
 # CONTENTS
@@ -102,17 +117,20 @@ def manifest(args):
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    check = commands.add_parser("inputs")
-    check.add_argument("--signoff", required=True)
-    check.add_argument("--def", dest="def_file", required=True)
-    check.add_argument("--def-key", required=True)
-    check.add_argument("--corners", nargs="+", required=True)
-    check.add_argument("--files", nargs="+", required=True)
+    for name in ("inputs", "fresh"):
+        check = commands.add_parser(name)
+        check.add_argument("--signoff", required=True)
+        check.add_argument("--def", dest="def_file", required=True)
+        check.add_argument("--def-key", required=True)
+        check.add_argument("--corners", nargs="+", required=True)
+        check.add_argument("--files", nargs="+", default=[])
     listing = commands.add_parser("manifest")
     listing.add_argument("folder")
     args = parser.parse_args()
     if args.command == "inputs":
         inputs(args)
+    elif args.command == "fresh":
+        fresh(args)
     else:
         manifest(args)
 

@@ -36,7 +36,7 @@ def read_report(folder, def_key, def_sum):
     if not check or check.get("status") != "pass":
         fail(f"{path} has no passed power check")
     if report.get("inputs", {}).get(def_key) != def_sum:
-        fail(f"{path} was made from another layout than {def_key}")
+        fail(f"{path} was made from another layout than {def_key}: run make power-points on it")
     figures = report.get("figures", {})
     missing = [name for name in FIGURES if name not in figures]
     if missing:

@@ -9,6 +9,12 @@ final database, DEF and netlist of run 12 (DEF sha256 bd468d64a914), and
 the parasitics and power come from its whole sign-off run and its three
 power runs, all copied unchanged from the run's build folder.
 
+The whole sign-off run compares the committed views with the built ones, so
+the views must exist before it. ``make handoff`` therefore takes its SPEF
+from sign-off's parasitics group run alone (3 min 11 s on two threads),
+whose three SPEF equalled the whole run's byte for byte but for the date.
+Built that way at commit a641657 with that change, the views were the same.
+
 What was built
 --------------
 
