@@ -17,7 +17,7 @@ HANDOFF_RC_slow   = slow_1p08V_125C
 HANDOFF_RC_typ    = typ_1p20V_25C
 HANDOFF_RC_fast   = fast_1p32V_m40C
 HANDOFF_CELL_LEFS = $(SC_LEF) $(MACRO_LEFS)
-HANDOFF_RUN       = THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(HANDOFF_DB) $(PNR_TOOL) -exit -no_splash -threads $(HANDOFF_THREADS)
+HANDOFF_RUN       = HANDOFF_DB=$(HANDOFF_DB) $(PNR_RUN)
 
 # Views committed under views/ and held equal to the built ones by sign-off's rebuilt check.
 VIEWS_DIR   = views
@@ -27,6 +27,7 @@ VIEWS_FILES = $(DESIGN_TOP).lef $(HANDOFF_CORNERS:%=$(DESIGN_TOP)_%.lib)
 
 # Sign-off's parasitics group alone extracts every corner, so the views can be built ahead of the
 # whole sign-off run, whose rebuilt check compares them with the committed ones.
+handoff: THREADS = $(HANDOFF_THREADS)
 handoff:
 	rm -rf $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_WORK)
@@ -96,12 +97,13 @@ handoff-views:
 HANDOFF_CHECK_DIR ?= build/handoff_check
 HANDOFF_ROUTER_THREADS ?= 4
 
+handoff-check: THREADS = $(HANDOFF_ROUTER_THREADS)
 handoff-check:
 	@for file in $(DESIGN_TOP).lef $(DESIGN_TOP).gds $(DESIGN_TOP).v manifest.tsv; do \
 	  test -s $(HANDOFF_DIR)/$$file || { echo "handoff-check: $(HANDOFF_DIR)/$$file is missing, run make handoff"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_CHECK_DIR)
 	TECH_LEF=$(TECH_LEF) TRACKS_FILE=$(TRACKS_FILE) python3 flow/handoff_check.py --handoff $(HANDOFF_DIR) \
-	  --work $(HANDOFF_CHECK_DIR) --top $(DESIGN_TOP) --pnr "$(PNR_TOOL) -exit -no_splash" --pnr-check $(PNR_CHECK) \
+	  --work $(HANDOFF_CHECK_DIR) --top $(DESIGN_TOP) --pnr "$(PNR_RUN)" --pnr-check $(PNR_CHECK) \
 	  --router-threads $(HANDOFF_ROUTER_THREADS) --threads $(HANDOFF_THREADS) --block-def $(HANDOFF_DEF) \
 	  --gds-tech-lef $(firstword $(GDS_LEFS)) --layer-map $(GDS_MAP) --sdc $(SDC_FILE) --note doc/interface.rst

@@ -52,8 +52,7 @@ def router_part(args, results):
     env = dict(os.environ, CHECK_LEF=lef(args), CHECK_TOP_DEF=top_def, CHECK_WORK=args.work,
                THREADS=str(args.router_threads))
     log = os.path.join(args.work, "top.log")
-    status, text = run(shlex.split(args.pnr) + ["-threads", str(args.router_threads), "-log", log + ".tool",
-                                                "flow/handoff_top.tcl"], log, env)
+    status, text = run(shlex.split(args.pnr) + ["-log", log + ".tool", "flow/handoff_top.tcl"], log, env)
     checked = subprocess.run([args.pnr_check, log + ".tool"], capture_output=True, text=True)
     routed = re.search(r"handoff-check: detailed route of (\d+) nets left (\d+) violations", text)
     antenna = re.search(r"handoff-check: antenna violations (\d+)", text)
@@ -413,7 +412,7 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--pnr", required=True, help="the router's command line, without threads and log")
+    parser.add_argument("--pnr", required=True, help="the router's command line, without log and script")
     parser.add_argument("--pnr-check", required=True)
     parser.add_argument("--router-threads", type=int, default=4)
     parser.add_argument("--threads", type=int, default=2)
