@@ -10,7 +10,7 @@ OWN_RESULTS ?= build/flow/results
 OWN_REPORTS ?= build/flow/reports
 OWN_THREADS ?= 2
 
-.PHONY: scan-shift reset-x own-counts
+.PHONY: scan-shift reset-x reset-seeds own-counts
 
 # SCAN SHIFT
 # Each chain shifts a known pattern with both clocks at the shift period of the SDC.
@@ -53,6 +53,18 @@ reset-x:
 	  grep -m 5 -i -E 'error|fatal' $(RESET_X_DIR)/sim.log; \
 	  echo "reset-x: FAIL (exit $$status), see $(RESET_X_DIR)/sim.log"; exit 1; \
 	fi
+
+# RANDOM-START RESETS
+# The reset runs and the small case from random start values, a few seeds each. The default bench is
+# the one that tb/tb.mk builds, and RESET_SEEDS_BIN may name another build.
+RESET_SEEDS_BIN  ?= build/tb/obj/hstx_tb
+RESET_SEEDS_RUNS ?= reset_clk reset_fab reset_both small
+RESET_SEEDS      ?= 1 2 3 4 5 6 7 8
+RESET_SEEDS_DIR  ?= $(OWN_DIR)/reset_seeds
+
+reset-seeds: $(RESET_SEEDS_BIN)
+	@RESET_SEEDS_RUNS="$(RESET_SEEDS_RUNS)" RESET_SEEDS="$(RESET_SEEDS)" THREADS=$(OWN_THREADS) \
+	  flow/reset_seeds.sh $(RESET_SEEDS_BIN) $(RESET_SEEDS_DIR)
 
 # COUNTS
 # Utilization as the floorplan defines it, and the share of flops behind clock gates.
