@@ -282,7 +282,8 @@ Later findings
      - minor
      - Metal4 keeps 0.15 of its tracks for detailed routing in place of
        0.2; the fabric band's placement density is 0.56.
-     - global route of every later layout (0 congested gcells)
+     - global route of every later layout (0 congested gcells); the
+       cause is fixed under C5
      - passes
    * - L7
      - The IR-drop figure fed every TopMetal1 strap along its length, which
@@ -303,5 +304,94 @@ Later findings
      - None in the RTL. The errors run now aborts a build with words in
        selection, the condition of mutant 104; the reasons stand in
        tb/README.rst.
-     - sign-off mutants, run 12
-     - open, argued without a test
+     - sign-off mutants, run 12; rules bench (C1)
+     - caught by our test; open in sign-off's count
+
+Closure findings
+----------------
+
+A reading of the signed-off layout of run 12, with its records, bench notes,
+constraints and flow, found these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - Four mutants of the draw survive (17, 102, 104 and 109), and no
+       test catches them, although each changes state that the
+       specification defines: u_in's unit gate, the reset values of
+       ``cur_valid`` and ``build_done``, and the clear of selection's input
+       buffer.
+     - moderate
+     - No RTL change. The rules bench ``hstx_rules_tb`` wraps the bench and
+       judges u_in's unit-gate enables, the build state through every reset,
+       the clear of the input buffer and selection's stream indices, from
+       both the zero and the all-ones start. The sign-off bench may not
+       reach inside the design, and its mutant runs build a flat copy with
+       no internal names, so the rules cannot count there.
+     - ``make bench`` (each mutant applied by hand fails a run, the RTL
+       passes all 22); ``make bench-rules-check`` (15 of 15 forced values
+       caught)
+     - caught by our test; sign-off still counts four survivors
+   * - C2
+     - From fully random start values the bench failed on the RTL (seed 1,
+       ``a_order`` of ``u_col.u_p1`` at 42 ns; seed 7, ``u_rd``), because
+       the resets were asserted while a synchronizer output could already
+       be low, so the internal reset never fell in the simulator.
+     - moderate
+     - The bench's power-on runs both clocks with the resets released until
+       both synchronizers read high, then asserts them at their shortest.
+       No run failed after that, so the RTL is unchanged.
+     - ``make reset-seeds`` (reset_clk, reset_fab, reset_both and small from
+       seeds 1 to 8), inside ``make signoff``
+     - passes
+   * - C3
+     - Making the errors run abort a build with words in selection dropped
+       the check that the overrun flag rises alone at a stalled build's
+       switch point.
+     - moderate
+     - A last step of the errors run commits subframe 3 of the mixed case
+       with its bursts held back. The overrun flag must rise alone at the
+       switch point, and the late bursts must then raise the dropped flag.
+     - bench run errors; an RTL copy whose abort also raised the dropped
+       flag failed it
+     - passes
+   * - C4
+     - The equivalence reference warns of 22 reads past the end of
+       three-entry tables in selection, and the job treats every x of the
+       RTL as don't-care.
+     - minor
+     - No RTL change. A rule on every stream index. ``raw_stream`` reaches 3
+       after a legal descriptor whose unused bits [44:43] are set, where the
+       value read is masked by ``word_ok``, and no other index reaches the
+       end. ``golden_x: dont_care`` stays, since the job without it ended
+       with no verdict in its budget (``tools/README.rst``).
+     - ``make bench`` (rules bench); ``make equiv``
+     - passes
+   * - C5
+     - The fabric fence's south edge came within a track of overflow in
+       global route after every change near it, each time cured by lower
+       placement density beside it. The 1,748 parallel output bits of the
+       next-descriptor table crossed the edge above selection.
+     - moderate
+     - The table is placed outside the fence (``FABRIC_FREE``), beside its
+       readers, so only its write word and load enables cross. The
+       low-density strip beside the edge is removed.
+     - ``make edge-usage``, run 13 (Metal4 at the old hot span from 100% to
+       67% of capacity, worst on the edge 93%)
+     - passes
+   * - C6
+     - The scan shift simulation ran on the open simulator although the
+       team's simulator had not failed at the step.
+     - minor
+     - The team's simulator runs it in four states with the kit's cell
+       models (``tools/README.rst``).
+     - ``make scan-shift``, inside ``make signoff``
+     - passes

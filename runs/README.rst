@@ -39,6 +39,9 @@ Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS   C
 12     combiner gates at the   sign-off    +0.935    0.000    +0.090 / 0       0           0      2,749,240,     8f45071
        clock pins (SIGNOFF                                        (func, fast)                    59%
        PASS)
+13     descriptor table out    sign-off    +0.861    0.000    +0.101 / 0       0           0      2,760,881,     8f45071
+       of the fabric fence                                        (func, fast)                    59%
+       (record failed)
 =====  ======================  ==========  ========  =======  ===============  ==========  =====  =============  ==========
 
 The RTL commit names the text that was synthesized. The flow changes that
@@ -66,7 +69,9 @@ Records:
 - ``11-final-signoff.rst``, the memory pin antennas and the whole sign-off
   run on the frozen outline,
 - ``12-root-branches.rst``, the last long root branches and the whole
-  sign-off run of the layout that is signed off.
+  sign-off run of run 12's layout,
+- ``13-table-outside-fence.rst``, the next-descriptor table placed beside
+  its readers, and the usage along the fabric fence's edge before and after,
 - ``handoff-views.rst``, the hand-off views of the run 12 layout and their
   first load as the chip would read them.
 
