@@ -49,9 +49,10 @@ proc write_worst_paths {prefix} {
   set hold [open ${prefix}_hold_paths.rpt w]
   foreach scene [lmap scene [sta::scenes] { $scene name }] {
     puts $hold "SCENE $scene"
-    puts $hold [with_output_to_variable text {
+    with_output_to_variable text {
       report_checks -path_delay min -corner $scene -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3
-    }]
+    }
+    puts $hold $text
   }
   close $hold
 }
