@@ -22,10 +22,4 @@ write_timing_summary $reports/10_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_electrical.rpt
 report_design_area > $reports/10_area.rpt
 
-# OUTPUTS
 save_stage
-set final $::env(FINAL_DIR)
-file mkdir $final
-write_def $final/$::env(DESIGN_TOP).def
-write_verilog $final/$::env(DESIGN_TOP).v
-write_db $final/$::env(DESIGN_TOP).odb

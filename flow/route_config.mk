@@ -51,3 +51,20 @@ GDS_LEFS   = $(PDK_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(PDK_DIR)/l
              $(foreach macro,$(MACROS),$(PDK_DIR)/libs.ref/sg13g2_sram/lef/$(macro).lef)
 # The memories' GDS hold placeholder cells of the bit array that have no shapes of their own.
 GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_.*
+
+# ECO
+# The last stage times the finished layout with sign-off's own parasitics and Liberty, and repairs what
+# misses there. Sign-off reads the platform's standard-cell Liberty and the kit's memory views.
+ECO_SIGNOFF_CONFIG = signoff/hstx.toml
+ECO_SPEF_OUT       = build/signoff/eco-parasitics
+ECO_SPEF_SLOW      = $(ECO_SPEF_OUT)/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_FAST      = $(ECO_SPEF_OUT)/parasitics/fast_1p32V_m40C.spef
+ECO_STD_LIB_SLOW   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_STD_LIB_FAST   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+ECO_SETUP_MARGIN   = 0.05
+ECO_HOLD_MARGIN    = 0.03
+# After a round, a slack under the guard counts as a miss, because the stage's own extraction of the
+# rerouted nets and the wires beside them read hold up to 11 ps above sign-off's in the trial.
+ECO_GUARD          = 0.015
+ECO_ROUNDS         = 3
+ECO_ANTENNA_ROUNDS = 3
