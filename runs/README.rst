@@ -67,6 +67,10 @@ Records:
   run on the frozen outline,
 - ``12-root-branches.rst``, the last long root branches and the whole
   sign-off run of the layout that is signed off.
+- "ECO trial: the run-12 layout against a tighter target", the ECO stage
+  on the run-12 layout against a shorter clk period and a larger hold
+  uncertainty, with sign-off's figures before and after, and the stage on
+  the real layout, where it changed nothing.
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
