@@ -72,6 +72,9 @@ Records:
   sign-off run of run 12's layout,
 - ``13-table-outside-fence.rst``, the next-descriptor table placed beside
   its readers, and the usage along the fabric fence's edge before and after,
+- ``eco-trial.rst``, the ECO stage on the run 12 layout against a shorter
+  clk period and a larger hold uncertainty, with sign-off's figures before
+  and after, and the stage on the real layout, where it changed nothing,
 - ``handoff-views.rst``, the hand-off views of the run 12 layout and their
   first load as the chip would read them.
 
