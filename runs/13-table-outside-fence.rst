@@ -31,14 +31,14 @@ the gcell rows within 7.5 um of the fence's south edge, and the same over
 the span of run 12's hot spot (x = 770 to 864 um) whether or not the fence
 still reaches it.
 
-========  =================  =================  ==================  ==================
+========  =================  =================  ===================  ===================
 Layer     edge, run 12       edge, run 13       x = 770-864, run 12  x = 770-864, run 13
-========  =================  =================  ==================  ==================
-Metal2    100%, 423 gcells   100%, 33 gcells    100%                100%
-Metal3    100%, 35 gcells    100%, 11 gcells    94.1%               100%
-Metal4    100%, 21 gcells    93.3%, none        100%                66.7%
-Metal5    100%, 3 gcells     58.8%, none        64.7%               58.8%
-========  =================  =================  ==================  ==================
+========  =================  =================  ===================  ===================
+Metal2    100%, 423 gcells   100%, 33 gcells    100%                 100%
+Metal3    100%, 35 gcells    100%, 11 gcells    94.1%                100%
+Metal4    100%, 21 gcells    93.3%, none        100%                 66.7%
+Metal5    100%, 3 gcells     58.8%, none        64.7%                58.8%
+========  =================  =================  ===================  ===================
 
 Metal2 and Metal4 carry the vertical wires across the edge. Metal4, where
 the old hot spot ran out of tracks, now has one track in fifteen to spare

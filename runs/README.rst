@@ -9,40 +9,40 @@ run 03 they come with ideal clocks and placement parasitics from
 the count of overflowing gcells in the estimate that ``place.tcl`` runs.
 Later runs count them in the global route stage.
 
-=====  ======================  ==========  ========  =======  ===============  ==========  =====  =============  ==========
-Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS   Congested   DRC    Cell area      RTL commit
-                                                     (ns)     (ns)             gcells             (um2, util.)
-=====  ======================  ==========  ========  =======  ===============  ==========  =====  =============  ==========
-01     first placed run        placement   +1.016    0.000    -0.417 / -22.6   745         0      2,680,657,     d3417c5
-                                                                                                  58%
-02     equivalence             synthesis,  n/a       n/a      n/a              n/a         n/a    n/a            d3417c5
+=====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ==========
+Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS     Congested   DRC    Cell area      RTL commit
+                                                     (ns)     (ns)               gcells             (um2, util.)
+=====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ==========
+01     first placed run        placement   +1.016    0.000    -0.417 / -22.6     745         0      2,680,657,     d3417c5
+                                                                                                    58%
+02     equivalence             synthesis,  n/a       n/a      n/a                n/a         n/a    n/a            d3417c5
        (no answer, then pass)  placement
-03     whole fabric unit in    placement   +1.002    0.000    -0.480 / -25.8   0           0      2,665,797,     d3417c5
-       its fence                                                                                  57%
-04     first routed layout     GDS         +0.824    0.000    +0.050 / 0       0           0      2,732,809,     d3417c5
-                                                                  (fast)                          59%
-05     first whole sign-off    sign-off    +0.857    0.000    +0.055 / 0       0           0      2,732,809,     d3417c5
-                                                                  (fast)                          59%
-06     second whole sign-off   sign-off    +0.857    0.000    +0.055 / 0       0           0      2,732,809,     d3417c5
-       (SIGNOFF OPEN)                                             (func, fast)                    59%
-07     shift mode repaired,    sign-off    +0.822    0.000    +0.054 / 0       0           0      not kept       75e0fe4
+03     whole fabric unit in    placement   +1.002    0.000    -0.480 / -25.8     0           0      2,665,797,     d3417c5
+       its fence                                                                                    57%
+04     first routed layout     GDS         +0.824    0.000    +0.050 / 0         0           0      2,732,809,     d3417c5
+                                                                  (fast)                            59%
+05     first whole sign-off    sign-off    +0.857    0.000    +0.055 / 0         0           0      2,732,809,     d3417c5
+                                                                  (fast)                            59%
+06     second whole sign-off   sign-off    +0.857    0.000    +0.055 / 0         0           0      2,732,809,     d3417c5
+       (SIGNOFF OPEN)                                             (func, fast)                      59%
+07     shift mode repaired,    sign-off    +0.822    0.000    +0.054 / 0         0           0      not kept       75e0fe4
        chip feed points        slack, ir                          (fast)
-08     unit and carrier gates  GDS         +0.790    0.000    +0.065 / 0       0           0      2,750,633,     714531e
-                                                                  (fast)                          59%
-09     third whole sign-off    sign-off    +0.784    0.000    +0.065 / 0       0           0      2,750,633,     714531e
-       (SIGNOFF PASS)                                             (func, fast)                    59%
-10     memory gates, gates     GDS         +0.798    0.000    +0.079 / 0       0           0      2,748,447,     8f45071
-       beside the clock pins                                      (fast)                          59%
-11     frozen outline, memory  sign-off    +0.978    0.000    +0.095 / 0       0           0      2,755,336,     8f45071
-       pin diodes (SIGNOFF                                        (func, fast)                    59%
+08     unit and carrier gates  GDS         +0.790    0.000    +0.065 / 0         0           0      2,750,633,     714531e
+                                                                  (fast)                            59%
+09     third whole sign-off    sign-off    +0.784    0.000    +0.065 / 0         0           0      2,750,633,     714531e
+       (SIGNOFF PASS)                                             (func, fast)                      59%
+10     memory gates, gates     GDS         +0.798    0.000    +0.079 / 0         0           0      2,748,447,     8f45071
+       beside the clock pins                                      (fast)                            59%
+11     frozen outline, memory  sign-off    +0.978    0.000    +0.095 / 0         0           0      2,755,336,     8f45071
+       pin diodes (SIGNOFF                                        (func, fast)                      59%
        PASS)
-12     combiner gates at the   sign-off    +0.935    0.000    +0.090 / 0       0           0      2,749,240,     8f45071
-       clock pins (SIGNOFF                                        (func, fast)                    59%
+12     combiner gates at the   sign-off    +0.935    0.000    +0.090 / 0         0           0      2,749,240,     8f45071
+       clock pins (SIGNOFF                                        (func, fast)                      59%
        PASS)
-13     descriptor table out    sign-off    +0.861    0.000    +0.101 / 0       0           0      2,760,881,     8f45071
-       of the fabric fence                                        (func, fast)                    59%
+13     descriptor table out    sign-off    +0.861    0.000    +0.101 / 0         0           0      2,760,881,     8f45071
+       of the fabric fence                                        (func, fast)                      59%
        (record failed)
-=====  ======================  ==========  ========  =======  ===============  ==========  =====  =============  ==========
+=====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ==========
 
 The RTL commit names the text that was synthesized. The flow changes that
 each record describes were not always committed when the run was made. For
