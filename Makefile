@@ -175,6 +175,9 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) vectors-check
 	$(MAKE) signoff-bench
+	$(MAKE) bench
+	$(MAKE) bench-rules-check
+	$(MAKE) reset-seeds
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early
@@ -182,8 +185,10 @@ ci:
 	$(MAKE) feed-points-check
 
 # SIGN-OFF
-# Rebuilds the layout to GDS, runs the sign-off command in every mode and corner, then our own checks
-# on the final layout. Every part runs even when an earlier one fails, and any failure fails the target.
+# Rebuilds the layout to GDS through the ECO stage, builds the hand-off views, runs the sign-off command
+# in every mode and corner, then our own checks on the final layout. The power points and the views come
+# first, because the whole run holds the committed views to the built ones. Every part runs even when
+# an earlier one fails, and any failure fails the target.
 SIGNOFF_FULL_OUT ?= build/signoff/hstx
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS     ?=
@@ -192,12 +197,18 @@ signoff: gds
 	@mkdir -p $(dir $(SIGNOFF_FULL_OUT))
 	@status=0; \
 	$(MAKE) --no-print-directory feed-points-check || status=1; \
+	$(MAKE) --no-print-directory power-points || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/hstx.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL_OUT) > $(SIGNOFF_FULL_OUT).log 2>&1 || status=1; \
 	tail -n 60 $(SIGNOFF_FULL_OUT).log; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory own-counts OWN_LAYOUT=$(FINAL_DIR)/$(DESIGN_TOP).odb || status=1; \
-	$(MAKE) --no-print-directory power-points || status=1; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory reset-seeds || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory pin-table-check || status=1; \
+	$(MAKE) --no-print-directory edge-usage || status=1; \
 	exit $$status
 
 # POWER POINTS
