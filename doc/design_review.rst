@@ -395,3 +395,17 @@ constraints and flow, found these.
        models (``tools/README.rst``).
      - ``make scan-shift``, inside ``make signoff``
      - passes
+   * - C7
+     - The flow had no ECO stage, so a miss found at sign-off could only be
+       mended by a new layout from the tree onwards.
+     - moderate
+     - Stage 11_eco after 10_finish reads sign-off's parasitics of the
+       finished layout, times both modes at the slow and fast corners,
+       repairs setup, hold, slew, capacitance and fanout misses, routes the
+       touched nets again, repairs antennas, fills and writes the final
+       files. With no miss it passes the routed layout through unchanged.
+     - ``runs/eco-trial.rst`` (run 12's layout at 7.4 ns and 0.17 ns hold
+       uncertainty: hold misses 80 and 96 to none, setup endpoints 460 to
+       374, the rest memory reads out of reach); the stage inside every
+       ``make signoff``, which found nothing to change on run 13's layout
+     - passes
