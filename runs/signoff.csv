@@ -3,20 +3,20 @@ hstx,bench_build_cycles,28889
 hstx,bench_lanes,6
 hstx,bench_latency_max_cycles,6
 hstx,bench_latency_min_cycles,6
-hstx,bench_power_from_ns,1.33373e+06
-hstx,bench_power_to_ns,3.3336e+06
+hstx,bench_power_from_ns,1.33378e+06
+hstx,bench_power_to_ns,3.33365e+06
 hstx,build_efficiency,1.00309
-hstx,cell_area_um2,965972
+hstx,cell_area_um2,977980
 hstx,core_area_um2,4.67544e+06
 hstx,die_area_um2,4.77047e+06
-hstx,excepted_endpoints,180
+hstx,excepted_endpoints,178
 hstx,exceptions,12
-hstx,hold_slack_ns,0.089734
+hstx,hold_slack_ns,0.100732
 hstx,latency_spread_cycles,0
 hstx,max_delays_ns,9.3
 hstx,period_ns,9.3
-hstx,power_mw,7.32197
-hstx,setup_slack_ns,0.935483
+hstx,power_mw,7.36638
+hstx,setup_slack_ns,0.861159
 hstx,synth_cells,33464
-hstx,timed_endpoints,58630
-hstx,wire_length_um,3.72875e+06
+hstx,timed_endpoints,58629
+hstx,wire_length_um,3.43379e+06
