@@ -42,6 +42,10 @@ Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS    
 13     descriptor table out    sign-off    +0.861    0.000    +0.101 / 0         0           0      2,760,881,     8f45071
        of the fabric fence                                        (func, fast)                      59%
        (record failed)
+14     release run of          sign-off    +0.861    0.000    +0.101 / 0         0           0      2,760,881,     8f45071
+       release 1.0                                                (func, fast)                      59%
+       (SIGNOFF PASS,
+       release bars)
 =====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ==========
 
 The RTL commit names the text that was synthesized. The flow changes that
@@ -72,6 +76,8 @@ Records:
   sign-off run of run 12's layout,
 - ``13-table-outside-fence.rst``, the next-descriptor table placed beside
   its readers, and the usage along the fabric fence's edge before and after,
+- ``14-release.rst``, the release run of release 1.0 with its sign-off lines
+  and own scripts,
 - ``eco-trial.rst``, the ECO stage on the run 12 layout against a shorter
   clk period and a larger hold uncertainty, with sign-off's figures before
   and after, and the stage on the real layout, where it changed nothing,
@@ -80,5 +86,5 @@ Records:
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
-small. ``placed.png`` is the latest placed layout, with cells coloured by
-unit.
+small. ``placed.png`` is the latest placed layout and ``routed.png`` the routed
+layout of the release run, both with cells coloured by unit.
