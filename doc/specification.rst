@@ -488,3 +488,104 @@ pending and registers its read data in flops (dout_q) at its pin edge, with
 no logic in between. Read data is therefore valid two cycles after the
 request. At the slow corner the 1024x64 gives data 7.27 to 7.41 ns after its
 clock, which leaves 0.85 to 1.3 ns for the wire to these flops.
+
+Compact outline
+---------------
+
+The compact derivative is the same netlist (RTL of commit 8f45071, L = 6,
+the same synthesis and the same eight memories) in a smaller outline, since
+the chip carries three engines. Its die area must be at most 3,816,000 um2,
+20% under the 4,770,470 um2 of release 1.0, at 1.6:1 within 1%. Nothing
+changes in the RTL, the model or the testbench.
+
+==========  ====================  ===============  ======
+outline     width x height (um)   area (um2)       aspect
+==========  ====================  ===============  ======
+die         2,470.40 x 1,544.00   3,814,298        1.600
+core        2,449.92 x 1,519.56   3,722,800        1.612
+==========  ====================  ===============  ======
+
+The core is 5,104 sites by 402 rows, 10.08 um from the west edge and 11.34
+um from the south edge. The synthesized cells and macros (2,480,999 um2)
+fill 66.6% of it, against 53% in release 1.0.
+
+Floorplan
+~~~~~~~~~
+
+The core is 2,450 um wide, and three TTI memories in a row take 2,353 um,
+so each strip fills its edge but for 96 um. That leaves no west corner for
+the fabric unit or the sequencer, and the plan is drawn again from the data
+flow: fabric words come in through a slot in the north strip into u_in,
+selection writes the staging memory at the band's west end, collection
+reads it and writes the strips, readout reads the strips and the window,
+and the combiner sends the samples east.
+
+=============  ==============  ======  ======================================
+macro          lower left (um)  orient  note
+=============  ==============  ======  ======================================
+u_tti0         66.24, 11.34    MX      south strip, pins north
+u_tti1         870.72, 11.34   MX
+u_tti2         1,675.20, 11.34 MX      flush with the east edge
+u_tti3         10.08, 1,190.70 R0      north strip, pins south, flush west
+u_tti4         870.72, 1,190.70 R0     fabric slot between u_tti3 and u_tti4
+u_tti5         1,675.20, 1,190.70 R0   flush with the east edge
+u_stg          10.08, 370.44   R90     band's west end, pins east
+u_win          2,220.96, 559.44 R90    band's east end, pins east
+=============  ==============  ======  ======================================
+
+- The south strip is right-justified with 20 um gaps, which leaves a 56.16
+  um column at the southwest corner (46 um of rows inside the halo). The
+  clock, reset and frame-strobe pins sit on the south edge below it, and
+  the scan pins on the west edge beside it. It holds the sequencer and the
+  first-level clock gates, 4,134 um2 of cells in 15,069 um2 of rows.
+- The north strip puts u_tti3 flush west and u_tti4 and u_tti5 above their
+  south twins, which leaves a 76.16 um slot between u_tti3 and u_tti4. The
+  72 fabric pins enter there, on Metal2 and Metal4 at 0.96 um or more
+  apart (about 69 um of edge). The slot's rows (56 um wide, 340 um deep)
+  belong to the fabric fence, so the fabric inputs meet their first gates
+  within the slot.
+- The band between the strips is 842.90 um high. The staging memory stands
+  turned (R90) at its west end, 20 um above the south strip's halo, with
+  35.78 um left above it. Its pins face east toward selection and
+  collection.
+- The fabric fence takes the slot's rows and a box east of the staging
+  memory's read registers under the north strip's read registers, sized
+  as before at 2.8 times the unit's synthesized area less the next
+  descriptor table.
+- The window memory stands turned at the band's east end with a 120 um
+  channel to the east edge for the combiner and the sample pins.
+- Halos stay at 10 um, macro gaps at two halos, read-register strips at 30
+  um along every pin edge.
+
+Derived figures
+~~~~~~~~~~~~~~~
+
+=========================================  ================================
+figure                                     value
+=========================================  ================================
+rows in the band and both slots, less      1,819,600 um2
+macros with their halos
+placed cells of release 1.0 (placement,    883,900 um2 (48.6%),
+final layout)                              977,980 um2 (53.7%)
+fabric slot                                76.16 um wide, 336.46 um deep
+southwest column                           56.16 um wide, 336.46 um deep
+channel above the staging memory           35.78 um
+window channel to the east edge            120 um
+=========================================  ================================
+
+Release 1.0 placed its cells at about 37% in the band. The compact band
+takes them at 54%, so the placement density target of 0.60 leaves little
+room for the placer to spread them, and congestion along the pin edges and
+around the fabric fence is the main risk.
+
+The clock enters at the southwest corner and climbs the southwest column to
+the band. The farthest sinks are the read registers of u_tti5 and the
+combiner at the east end, about 3,550 um of Manhattan wire from the clock
+pin, against about 3,990 um in release 1.0, whose tree gave 2.28 ns of
+insertion at the slow corner. The first-level gates stay beside the clock
+pins, so every gated branch climbs the column.
+
+The grid keeps its pitches: Metal5 straps over the upright memories,
+TopMetal1 straps over the whole core and the turned memories. The chip's
+feed points follow from the new TopMetal1 straps and are derived again
+from the grid.
