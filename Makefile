@@ -1,7 +1,15 @@
 include tools/tools.mk
 include flow/config.mk
 
-BUILD_DIR   ?= build/flow
+# VARIANT names a derivative layout, whose settings in flow/VARIANT.mk replace the release's and
+# whose build goes to a folder of its own.
+ifneq ($(VARIANT),)
+  VARIANT_FILE = flow/$(VARIANT).mk
+  include $(VARIANT_FILE)
+endif
+
+BUILD_ROOT  ?= build
+BUILD_DIR   ?= $(BUILD_ROOT)/flow
 SYNTH_DIR    = $(BUILD_DIR)/synth
 RESULTS_DIR  = $(BUILD_DIR)/results
 REPORTS_DIR  = $(BUILD_DIR)/reports
@@ -19,6 +27,7 @@ SYNTH_DEFINES := $(shell python3 flow/design_files.py $(DESIGN_JSON) defines)
 export THREADS DESIGN_TOP SDC_FILE SIGNOFF_DIR SYNTH_DIR RESULTS_DIR REPORTS_DIR NETLIST
 export TECH_LEF SC_LEF STD_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW RC_FILE TRACKS_FILE
 export SYNTH_DONT_USE SYNTH_EFFORT SYNTH_INCLUDES SYNTH_DEFINES
+export FLOORPLAN_PLAN PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA MACRO_HALO MACRO_GAP WINDOW_CHANNEL ROW_MIN_WIDTH
 export FABRIC_DENSITY FABRIC_FENCE_FACTOR DOUT_DEPTH TTI_NORTH TTI_SOUTH STAGING WINDOW FABRIC_UNIT FABRIC_FREE SEQUENCER_UNIT ROOT_GATES
 export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH
@@ -27,7 +36,7 @@ export SETUP_SLACK_MARGIN
 export SIGNOFF_MODE = func
 
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
-COMMON = flow/common.tcl flow/config.mk $(SDC_FILE) $(TOOL_FILES) Makefile
+COMMON = flow/common.tcl flow/config.mk $(VARIANT_FILE) $(SDC_FILE) $(TOOL_FILES) Makefile
 
 .PHONY: all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final edge-usage signoff power-points pin-table pin-table-check ci units signoff-bench signoff-early clean FORCE
 .SECONDARY:
@@ -44,7 +53,7 @@ $(NETLIST): $(SUM_DIR)/synth.sum
 	rm -rf $(SYNTH_DIR)/rtl
 	for file in $(RTL_FILES); do mkdir -p $(SYNTH_DIR)/rtl/$$(dirname $$file) && cp $$file $(SYNTH_DIR)/rtl/$$file || exit 1; done
 	printf '$(SYNTH_DIR)/rtl/%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
-	SYNTH_FILE_LIST=$(SYNTH_DIR)/files.txt $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	STD_LIB_SLOW=$(SYNTH_LIB_SLOW) SYNTH_FILE_LIST=$(SYNTH_DIR)/files.txt $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	python3 flow/cell_count.py $(NETLIST) $(DESIGN_TOP) | tee $(SYNTH_DIR)/cell_count.txt
 
 synth: $(NETLIST)
@@ -151,8 +160,8 @@ feed-points-check: $(RESULTS_DIR)/2_pdn.odb
 # SIGN-OFF
 # Both runs judge only some checks, so SIGNOFF PARTIAL is the best verdict they give. Anything else,
 # and any failed check, fails the target.
-SIGNOFF_CONFIG = signoff/hstx.toml
-SIGNOFF_OUT    = build/signoff
+SIGNOFF_CONFIG ?= signoff/hstx.toml
+SIGNOFF_OUT    ?= $(BUILD_ROOT)/signoff
 SIGNOFF_BENCH  = lock,design,bench,mutants
 define signoff_partial
 @mkdir -p $(SIGNOFF_OUT)
@@ -189,7 +198,7 @@ ci:
 # in every mode and corner, then our own checks on the final layout. The power points and the views come
 # first, because the whole run holds the committed views to the built ones. Every part runs even when
 # an earlier one fails, and any failure fails the target.
-SIGNOFF_FULL_OUT ?= build/signoff/hstx
+SIGNOFF_FULL_OUT ?= $(SIGNOFF_OUT)/hstx
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS     ?=
 
@@ -199,7 +208,7 @@ signoff: gds
 	$(MAKE) --no-print-directory feed-points-check || status=1; \
 	$(MAKE) --no-print-directory power-points || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/hstx.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL_OUT) > $(SIGNOFF_FULL_OUT).log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL_OUT) > $(SIGNOFF_FULL_OUT).log 2>&1 || status=1; \
 	tail -n 60 $(SIGNOFF_FULL_OUT).log; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
@@ -214,13 +223,13 @@ signoff: gds
 # POWER POINTS
 # The sign-off command's power check runs on the workload by default. The two other operating points
 # are the same check on the idle and one-carrier runs, over the same span; the script takes the ratios.
-POWER_OUT   ?= build/signoff/power
+POWER_OUT   ?= $(SIGNOFF_OUT)/power
 POWER_RUNS   = workload idle onecarrier
 
 power-points:
 	@mkdir -p $(POWER_OUT)
 	@for point in $(POWER_RUNS); do \
-	  signoff run signoff/hstx.toml --only power -j $(THREADS) -D power_run=test=$$point \
+	  signoff run $(SIGNOFF_CONFIG) --only power -j $(THREADS) -D power_run=test=$$point \
 	    --out $(POWER_OUT)/$$point > $(POWER_OUT)/$$point.log 2>&1; \
 	  grep -q '^PASS  power' $(POWER_OUT)/$$point.log || { tail -n 20 $(POWER_OUT)/$$point.log; exit 1; }; \
 	done

@@ -43,7 +43,11 @@ set utilization [expr {100.0 * $netlist_area / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
 puts [format "utilization %.2f %% (target %s), aspect %.3f (target %s)" $utilization $::env(CORE_UTILIZATION) $aspect $::env(CORE_ASPECT)]
 if {abs($utilization - $::env(CORE_UTILIZATION)) > 0.5} { finding [format "utilization %.2f %%" $utilization] }
-if {abs($aspect - $::env(CORE_ASPECT)) > 0.01} { finding [format "aspect ratio %.3f" $aspect] }
+set die [$block getDieArea]
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+puts [format "die aspect %.3f" $die_aspect]
+if {abs($aspect / $::env(CORE_ASPECT) - 1) > 0.01} { finding [format "core aspect ratio %.3f" $aspect] }
+if {abs($die_aspect / $::env(CORE_ASPECT) - 1) > 0.01} { finding [format "die aspect ratio %.3f" $die_aspect] }
 
 # MACROS
 set north_strip $::env(TTI_NORTH)
@@ -279,8 +283,15 @@ foreach bterm [$block getBTerms] {
     right  { set on [expr {[$box xMax] == [$die xMax]}] }
   }
   if {!$on} { finding "port $name is not on the $side edge" }
-  if {$layer ni {Metal2 Metal3}} { finding "port $name is on $layer" }
+  if {$layer ni [concat $::env(PIN_LAYERS_HORIZONTAL) $::env(PIN_LAYERS_VERTICAL)]} { finding "port $name is on $layer" }
   if {$side eq "bottom" && [um [$box xMax]] > [um [$die xMin]] + 0.1 * $core_width} { finding "port $name is not at the southwest corner" }
+  # A pin above or below a memory could reach the core only across it.
+  if {$side in {top bottom}} {
+    foreach wrapper [expr {$side eq "top" ? $north_strip : $south_strip}] {
+      lassign $macro($wrapper) x0 y0 x1 y1
+      if {[um [$box xMax]] > $x0 && [um [$box xMin]] < $x1} { finding "port $name lies across the edge from $wrapper" }
+    }
+  }
 }
 
 # ROUTING LAYERS AND SUPPLY PINS

@@ -20,11 +20,13 @@ RC_FILE         = $(PLATFORM_DIR)/setRC.tcl
 TRACKS_FILE     = flow/tracks.tcl
 
 # SYNTHESIS
+SYNTH_LIB_SLOW = $(PDK_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # Scan flops come in by the scan swap after the floorplan, and clock gates only where the RTL places them.
 SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* \
                  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
 # FLOORPLAN
+FLOORPLAN_PLAN = release
 # Memory wrappers and units by role, the strips listed west to east.
 TTI_NORTH           = u_tti3 u_tti4 u_tti5
 TTI_SOUTH           = u_tti0 u_tti1 u_tti2
@@ -50,6 +52,8 @@ MACRO_HALO          = 10
 MACRO_GAP           = 20
 WINDOW_CHANNEL      = 120
 ROW_MIN_WIDTH       = 14
+PIN_LAYERS_HORIZONTAL = Metal3
+PIN_LAYERS_VERTICAL   = Metal2
 DOUT_DEPTH          = 30
 FABRIC_DENSITY      = 0.65
 FABRIC_FENCE_FACTOR = 2.8

@@ -60,6 +60,7 @@ proc put_macro {inst x y orientation} {
 # TTI STRIPS
 # Set B runs along the north edge with its pins facing south, set A along the south edge mirrored so
 # that its pins face north. Both strips end flush with the east edge.
+set plan $::env(FLOORPLAN_PLAN)
 set north_strip $::env(TTI_NORTH)
 set south_strip $::env(TTI_SOUTH)
 set tti_width [um [[[wrapper_macro [lindex $south_strip 0]] getMaster] getWidth]]
@@ -74,6 +75,18 @@ foreach north [lreverse $north_strip] south [lreverse $south_strip] {
   set x [expr {$x - $gap}]
 }
 set strip_x0 [expr {$x + $gap}]
+
+# In the compact outline the strips fill their edges but for 96 um. The north strip's first memory
+# moves flush west, which opens the fabric slot between it and the second, and the south strip's
+# free 56 um stay at the southwest corner for the clock pins and the sequencer.
+if {$plan eq "compact"} {
+  set first [wrapper_macro [lindex $north_strip 0]]
+  $first setPlacementStatus PLACED
+  put_macro $first $core_lx $north_y R0
+  set slot_x0 [um [[$first getBBox] xMax]]
+  set slot_x1 [um [[[wrapper_macro [lindex $north_strip 1]] getBBox] xMin]]
+  puts [format "fabric slot %.2f um wide, southwest column %.2f um wide" [expr {$slot_x1 - $slot_x0}] [expr {$strip_x0 - $core_lx}]]
+}
 
 # BAND MACROS
 # The staging memory stands at the west edge above the south strip's level, pins facing east. The window
@@ -174,21 +187,37 @@ if {[llength $root_gates] == 0} { error "no instance matches ROOT_GATES" }
 
 set fabric_insts [fenced_insts $::env(FABRIC_UNIT) $root_gates $::env(FABRIC_FREE)]
 set fabric_area [cell_area $fabric_insts]
-set fabric_y0 [expr {$staging_y + $staging_height + 2 * $halo}]
-set corner_box [list $core_lx $fabric_y0 [expr {$strip_x0 - $halo}] $core_uy]
-set corner_area [expr {([lindex $corner_box 2] - [lindex $corner_box 0]) * ([lindex $corner_box 3] - [lindex $corner_box 1])}]
-# The band part stops short of the north strip's output-register fences.
-set fabric_y1 [expr {$band_y1 - $halo - $::env(DOUT_DEPTH)}]
-set band_depth [expr {$fabric_y1 - $fabric_y0}]
 # The fence is a multiple of the unit's synthesized area, which leaves room for scan flops and repair
-# buffers under the fabric density limit.
+# buffers under the fabric density limit. Its band part stops short of the north strip's output-register
+# fences.
 set fence_area [expr {$::env(FABRIC_FENCE_FACTOR) * $fabric_area}]
-set band_width [expr {max(100.0, ($fence_area - $corner_area) / $band_depth)}]
-set band_box [list [expr {$strip_x0 - $halo}] $fabric_y0 [expr {$strip_x0 - $halo + $band_width}] $fabric_y1]
+set fabric_y1 [expr {$band_y1 - $halo - $::env(DOUT_DEPTH)}]
+if {$plan eq "compact"} {
+  # The slot's rows and a box east of the staging memory's read registers, as wide as from there to
+  # the slot's east side and as deep as the area asks.
+  set corner_box [list [expr {$slot_x0 + $halo}] $fabric_y1 [expr {$slot_x1 - $halo}] $core_uy]
+  set corner_area [expr {([lindex $corner_box 2] - [lindex $corner_box 0]) * ([lindex $corner_box 3] - [lindex $corner_box 1])}]
+  set band_x0 [expr {$core_lx + $staging_width + $halo + $::env(DOUT_DEPTH)}]
+  set band_x1 [lindex $corner_box 2]
+  set band_width [expr {$band_x1 - $band_x0}]
+  set band_depth [expr {($fence_area - $corner_area) / $band_width}]
+  set band_box [list $band_x0 [expr {$fabric_y1 - $band_depth}] $band_x1 $fabric_y1]
+} else {
+  set fabric_y0 [expr {$staging_y + $staging_height + 2 * $halo}]
+  set corner_box [list $core_lx $fabric_y0 [expr {$strip_x0 - $halo}] $core_uy]
+  set corner_area [expr {([lindex $corner_box 2] - [lindex $corner_box 0]) * ([lindex $corner_box 3] - [lindex $corner_box 1])}]
+  set band_depth [expr {$fabric_y1 - $fabric_y0}]
+  set band_width [expr {max(100.0, ($fence_area - $corner_area) / $band_depth)}]
+  set band_box [list [expr {$strip_x0 - $halo}] $fabric_y0 [expr {$strip_x0 - $halo + $band_width}] $fabric_y1]
+}
 fence fabric_fence [list $corner_box $band_box] $fabric_insts
 puts [format "fabric unit: %.0f um2 of cells in %.0f um2 of fence" $fabric_area [expr {$corner_area + $band_width * $band_depth}]]
 
-set sequencer_box [list $core_lx $core_ly [expr {$strip_x0 - 2 * $halo}] [expr {$staging_y - 2 * $halo}]]
+if {$plan eq "compact"} {
+  set sequencer_box [list $core_lx $core_ly [expr {$strip_x0 - $halo}] [expr {$staging_y - $halo}]]
+} else {
+  set sequencer_box [list $core_lx $core_ly [expr {$strip_x0 - 2 * $halo}] [expr {$staging_y - 2 * $halo}]]
+}
 fence sequencer_fence [list $sequencer_box] [concat [unit_insts $::env(SEQUENCER_UNIT)] $root_gates]
 
 set depth $::env(DOUT_DEPTH)
@@ -214,14 +243,21 @@ foreach wrapper [concat $south_strip $north_strip $::env(STAGING) $::env(WINDOW)
 set die [$block getDieArea]
 set die_lx [um [$die xMin]]
 set die_ly [um [$die yMin]]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$die_lx + 20}] [expr {$die_lx + 140}]] \
+if {$plan eq "compact"} {
+  set clock_edge [list [expr {$die_lx + 12}] [expr {$strip_x0 - $halo}]]
+  set fabric_edge [list [expr {$slot_x0 + 2}] [expr {$slot_x1 - 2}]]
+} else {
+  set clock_edge [list [expr {$die_lx + 20}] [expr {$die_lx + 140}]]
+  set fabric_edge [list [expr {$die_lx + 20}] [expr {$strip_x0 - $halo}]]
+}
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" {*}$clock_edge] \
   -pin_names {clk rst_n tm_frame tm_tti}
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$die_lx + 20}] [expr {$strip_x0 - $halo}]] \
+set_io_pin_constraint -region [format "top:%.2f-%.2f" {*}$fabric_edge] \
   -pin_names [get_ports {fab_clk fab_rst_n fab_valid fab_data[*] fab_ready fab_err[*]}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$band_y0 + 2 * $halo}] [expr {$band_y1 - 2 * $halo}]] \
   -pin_names [get_ports {smp_valid smp_carrier[*] smp_i[*] smp_q[*]}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$die_ly + 20}] [expr {$staging_y - 2 * $halo}]] \
   -pin_names [get_ports {scan_en scan_mode scan_in[*] scan_out[*]}]
-place_pins -hor_layers Metal3 -ver_layers Metal2
+place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL)
 
 save_stage

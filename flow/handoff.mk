@@ -3,10 +3,10 @@
 # corners, both netlists, the SDC of each mode and corner and the power reports. Every view comes from
 # the final layout in FINAL_DIR, whichever stage wrote it, from sign-off's extraction of that layout
 # and from the power runs of make power-points on it.
-HANDOFF_DIR      ?= build/handoff
-HANDOFF_WORK     ?= build/handoff_work
-HANDOFF_SIGNOFF  ?= build/signoff/handoff-rc
-HANDOFF_POWER    ?= build/signoff/power
+HANDOFF_DIR      ?= $(BUILD_ROOT)/handoff
+HANDOFF_WORK     ?= $(BUILD_ROOT)/handoff_work
+HANDOFF_SIGNOFF  ?= $(BUILD_ROOT)/signoff/handoff-rc
+HANDOFF_POWER    ?= $(BUILD_ROOT)/signoff/power
 HANDOFF_THREADS  ?= 2
 HANDOFF_CORNERS   = slow typ fast
 HANDOFF_MODES     = func shift
@@ -20,7 +20,7 @@ HANDOFF_CELL_LEFS = $(SC_LEF) $(MACRO_LEFS)
 HANDOFF_RUN       = HANDOFF_DB=$(HANDOFF_DB) $(PNR_RUN)
 
 # Views committed under views/ and held equal to the built ones by sign-off's rebuilt check.
-VIEWS_DIR   = views
+VIEWS_DIR  ?= views
 VIEWS_FILES = $(DESIGN_TOP).lef $(HANDOFF_CORNERS:%=$(DESIGN_TOP)_%.lib)
 
 .PHONY: handoff handoff-views handoff-check
@@ -93,8 +93,8 @@ handoff-views:
 # CHIP-LEVEL LOAD
 # The views as the chip reads them: LEF and a small top in the router, the GDS merged into that top,
 # the Liberty and SDC in a fresh timing session against the interface note's budgets, and the
-# activity files against the power reports. Scratch files go to build/handoff_check.
-HANDOFF_CHECK_DIR ?= build/handoff_check
+# activity files against the power reports. Scratch files go to the build's handoff_check folder.
+HANDOFF_CHECK_DIR ?= $(BUILD_ROOT)/handoff_check
 HANDOFF_ROUTER_THREADS ?= 4
 
 handoff-check: THREADS = $(HANDOFF_ROUTER_THREADS)

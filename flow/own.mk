@@ -5,9 +5,10 @@ ifndef DESIGN_TOP
   include flow/config.mk
 endif
 
-OWN_DIR     ?= build/own
-OWN_RESULTS ?= build/flow/results
-OWN_REPORTS ?= build/flow/reports
+BUILD_ROOT  ?= build
+OWN_DIR     ?= $(BUILD_ROOT)/own
+OWN_RESULTS ?= $(BUILD_ROOT)/flow/results
+OWN_REPORTS ?= $(BUILD_ROOT)/flow/reports
 OWN_THREADS ?= 2
 
 .PHONY: scan-shift reset-x reset-seeds own-counts
@@ -74,7 +75,7 @@ reset-seeds: $(RESET_SEEDS_BIN)
 # COUNTS
 # Utilization as the floorplan defines it, and the share of flops behind clock gates.
 OWN_LAYOUT  ?= $(OWN_RESULTS)/6_place.odb
-OWN_NETLIST ?= build/flow/synth/$(DESIGN_TOP).v
+OWN_NETLIST ?= $(BUILD_ROOT)/flow/synth/$(DESIGN_TOP).v
 GATING_MIN  ?= 90
 
 own-counts: THREADS = $(OWN_THREADS)

@@ -83,7 +83,7 @@ gds: eco $(FINAL_DIR)/$(DESIGN_TOP).gds
 # ECO TRIAL
 # The ECO stage on the finished layout, timed against a scratch copy of the SDC with a shorter clk period
 # and a larger hold uncertainty on clk, so that it has misses to repair. It writes only to ECO_TRIAL_DIR.
-ECO_TRIAL_DIR    = build/eco-trial
+ECO_TRIAL_DIR    = $(BUILD_ROOT)/eco-trial
 ECO_TRIAL_PERIOD = 7.4
 ECO_TRIAL_HOLD   = 0.17
 

@@ -55,8 +55,8 @@ GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_.*
 # ECO
 # The last stage times the finished layout with sign-off's own parasitics and Liberty, and repairs what
 # misses there. Sign-off reads the platform's standard-cell Liberty and the kit's memory views.
-ECO_SIGNOFF_CONFIG = signoff/hstx.toml
-ECO_SPEF_OUT       = build/signoff/eco-parasitics
+ECO_SIGNOFF_CONFIG = $(SIGNOFF_CONFIG)
+ECO_SPEF_OUT       = $(BUILD_ROOT)/signoff/eco-parasitics
 ECO_SPEF_SLOW      = $(ECO_SPEF_OUT)/parasitics/slow_1p08V_125C.spef
 ECO_SPEF_FAST      = $(ECO_SPEF_OUT)/parasitics/fast_1p32V_m40C.spef
 ECO_STD_LIB_SLOW   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -1,0 +1,28 @@
+# COMPACT DERIVATIVE
+# The release's netlist in an outline 20% smaller, with its own floorplan, feed points, sign-off
+# configuration, views and build folder. The settings below replace the release's wherever they are
+# set later, so every file of the flow keeps its release value for the default build.
+override BUILD_ROOT = build/compact
+
+# LIBRARIES
+# Synthesis keeps the kit's cell Liberty, so that the netlist is the release's own. The layout stages
+# read the cell views that sign-off reads.
+override STD_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+override STD_LIB_TYP  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+override STD_LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# OUTLINE
+# 2,470.40 x 1,544.00 um (3,814,298 um2, 1.600), around a core of 5,104 sites by 402 rows.
+override DIE_AREA  = 0 0 2470.40 1544.00
+override CORE_AREA = 10.08 11.34 2460.00 1530.90
+
+# FLOORPLAN
+# The 72 fabric pins share the 76 um slot in the north strip on two vertical layers.
+override FLOORPLAN_PLAN        = compact
+override CORE_UTILIZATION      = 66.64
+override PIN_LAYERS_VERTICAL   = Metal2 Metal4
+
+# FEED POINTS AND SIGN-OFF
+override FEEDS_FILE     = signoff/hstx_compact.feeds.toml
+override SIGNOFF_CONFIG = signoff/hstx_compact.toml
+override VIEWS_DIR      = views/compact
