@@ -10,6 +10,12 @@ HANDOFF_POWER    ?= $(BUILD_ROOT)/signoff/power
 HANDOFF_THREADS  ?= 2
 HANDOFF_CORNERS   = slow typ fast
 HANDOFF_MODES     = func shift
+# Corners that also get a timing model of mode shift, for the chip's scan shift. The release writes
+# none, and a derivative sets its own.
+HANDOFF_SHIFT_CORNERS ?=
+ifneq ($(filter-out $(HANDOFF_CORNERS),$(HANDOFF_SHIFT_CORNERS)),)
+  $(error HANDOFF_SHIFT_CORNERS names a corner outside $(HANDOFF_CORNERS))
+endif
 HANDOFF_DB        = $(FINAL_DIR)/$(DESIGN_TOP).odb
 HANDOFF_DEF       = $(FINAL_DIR)/$(DESIGN_TOP).def
 # Sign-off names its extraction by the kit's corner names.
@@ -22,6 +28,9 @@ HANDOFF_RUN       = HANDOFF_DB=$(HANDOFF_DB) $(PNR_RUN)
 # Views committed under views/ and held equal to the built ones by sign-off's rebuilt check.
 VIEWS_DIR  ?= views
 VIEWS_FILES = $(DESIGN_TOP).lef $(HANDOFF_CORNERS:%=$(DESIGN_TOP)_%.lib)
+ifneq ($(HANDOFF_SHIFT_CORNERS),)
+  VIEWS_FILES += $(HANDOFF_SHIFT_CORNERS:%=$(DESIGN_TOP)_shift_%.lib)
+endif
 
 .PHONY: handoff handoff-views handoff-check
 
@@ -75,6 +84,20 @@ handoff:
 	  $(PNR_CHECK) $(HANDOFF_WORK)/model_$$corner.log || exit 1; \
 	  grep '^handoff:' $(HANDOFF_WORK)/model_$$corner.log; \
 	done
+# Timing models of mode shift, from its model SDC made the same way, one session a corner.
+ifneq ($(HANDOFF_SHIFT_CORNERS),)
+	@for corner in $(HANDOFF_SHIFT_CORNERS); do \
+	  case $$corner in slow) rc=$(HANDOFF_RC_slow);; typ) rc=$(HANDOFF_RC_typ);; fast) rc=$(HANDOFF_RC_fast);; esac; \
+	  tclsh flow/handoff_sdc.tcl $(SDC_FILE) shift $$corner $(HANDOFF_WORK)/refs_shift_$$corner.tsv \
+	    $(HANDOFF_WORK)/model_shift_$$corner.sdc model "$$(cat $(HANDOFF_WORK)/provenance.txt)" || exit 1; \
+	  HANDOFF_CORNER=$$corner HANDOFF_MODE=shift HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$$rc.spef \
+	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_shift_$$corner.sdc HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN_TOP)_shift_$$corner.lib \
+	    $(HANDOFF_RUN) -log $(HANDOFF_WORK)/model_shift_$$corner.log flow/handoff_model.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/model_shift_$$corner.log; exit 1; }; \
+	  $(PNR_CHECK) $(HANDOFF_WORK)/model_shift_$$corner.log || exit 1; \
+	  grep '^handoff:' $(HANDOFF_WORK)/model_shift_$$corner.log; \
+	done
+endif
 # Copies of the stream, the netlists and sign-off's parasitics.
 	cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(HANDOFF_WORK)/$(DESIGN_TOP).v $(HANDOFF_WORK)/$(DESIGN_TOP).pg.v $(HANDOFF_DIR)/

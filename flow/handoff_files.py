@@ -82,6 +82,8 @@ def describe(name):
     parts = stem.split("_")
     if extension == ".lib" and len(parts) == 2:
         return "timing model, mode func", parts[1]
+    if extension == ".lib" and len(parts) == 3 and parts[1] == "shift":
+        return "timing model, mode shift", parts[2]
     if extension == ".spef" and len(parts) == 2:
         return "parasitics of sign-off's extraction", parts[1]
     if extension == ".sdc" and len(parts) == 3:
