@@ -129,4 +129,5 @@ handoff-check:
 	TECH_LEF=$(TECH_LEF) TRACKS_FILE=$(TRACKS_FILE) python3 flow/handoff_check.py --handoff $(HANDOFF_DIR) \
 	  --work $(HANDOFF_CHECK_DIR) --top $(DESIGN_TOP) --pnr "$(PNR_RUN)" --pnr-check $(PNR_CHECK) \
 	  --router-threads $(HANDOFF_ROUTER_THREADS) --threads $(HANDOFF_THREADS) --block-def $(HANDOFF_DEF) \
-	  --gds-tech-lef $(firstword $(GDS_LEFS)) --layer-map $(GDS_MAP) --sdc $(SDC_FILE) --note doc/interface.rst
+	  --gds-tech-lef $(firstword $(GDS_LEFS)) --layer-map $(GDS_MAP) --sdc $(SDC_FILE) --note doc/interface.rst \
+	  --shift-corners $(HANDOFF_SHIFT_CORNERS)

@@ -128,11 +128,15 @@ def timing_parts(args, results):
     netlist = os.path.join(handoff, f"{args.top}.v")
     wrapper = os.path.join(args.work, "chip.v")
     write_wrapper(netlist, args.top, wrapper)
+    shift = shift_corners(args, results)
     jobs = []
     for corner in CORNERS:
         spef = os.path.join(handoff, f"{args.top}_{corner}.spef")
         jobs.append((f"model_{corner}", [os.environ[f"STD_LIB_{corner.upper()}"], os.path.join(handoff, f"{args.top}_{corner}.lib")],
                      wrapper, "chip", "", "func", sdc_path(args, "func", corner)))
+        if corner in shift:
+            jobs.append((f"model_shift_{corner}", [os.environ[f"STD_LIB_{corner.upper()}"], shift_lib(args, corner)],
+                         wrapper, "chip", "", "shift", sdc_path(args, "shift", corner)))
         for mode in MODES:
             jobs.append((f"flat_{mode}_{corner}_handoff", corner_libs(corner), netlist, args.top, spef, mode,
                          sdc_path(args, mode, corner)))
@@ -154,7 +158,13 @@ def timing_parts(args, results):
         flat = done[f"flat_func_{corner}_handoff"][0]
         if model is None or flat is None:
             continue
-        model_part(args, results, corner, model, flat)
+        model_part(args, results, "func", corner, model, flat)
+    for corner in shift:
+        model = done[f"model_shift_{corner}"][0]
+        flat = done[f"flat_shift_{corner}_handoff"][0]
+        if model is None or flat is None:
+            continue
+        model_part(args, results, "shift", corner, model, flat)
     for mode in MODES:
         for corner in CORNERS:
             numbered, referenced = done[f"flat_{mode}_{corner}_handoff"][0], done[f"flat_{mode}_{corner}_project"][0]
@@ -171,6 +181,29 @@ def timing_parts(args, results):
             continue
         power_part(args, results, point, text)
     insertion_part(args, results)
+    if shift:
+        shift_insertion_part(args, results, shift)
+
+
+# SHIFT MODELS
+# A derivative may carry models of mode shift. Each corner asked for must have one, and any other
+# found in the folder is timed as well.
+def shift_lib(args, corner):
+    return os.path.join(args.handoff, f"{args.top}_shift_{corner}.lib")
+
+
+def shift_corners(args, results):
+    found = set()
+    for name in os.listdir(args.handoff):
+        match = re.fullmatch(rf"{re.escape(args.top)}_shift_(\w+)\.lib", name)
+        if match:
+            found.add(match.group(1))
+    for corner in sorted(found - set(CORNERS)):
+        results.add("liberty", False, f"shift: {args.top}_shift_{corner}.lib has no corner of the flow")
+    for corner in args.shift_corners:
+        if corner not in found:
+            results.add("liberty", False, f"shift {corner}: {shift_lib(args, corner)} is missing, run make handoff")
+    return [corner for corner in CORNERS if corner in found]
 
 
 def write_wrapper(netlist, top, path):
@@ -329,28 +362,29 @@ def budgets_part(args, results):
 
 
 # LIBERTY MODELS
-def model_part(args, results, corner, model, flat):
-    lines = sdc_lines(args, "func", corner)
-    constants = constant_ports(args, "func", corner)
+def model_part(args, results, mode, corner, model, flat):
+    lines = sdc_lines(args, mode, corner)
+    constants = constant_ports(args, mode, corner)
     bounded = set()
     for line in lines:
         if line.startswith("set_max_delay") and "-ignore_clock_latency" in line and "get_ports" in line:
             bounded |= set(patterns(line))
-    skip = clock_ports(args, "func", corner) | constants
+    skip = clock_ports(args, mode, corner) | constants
+    label = corner if mode == "func" else f"{mode} {corner}"
     data = {port for port in model if port not in skip and port not in bounded}
     negative = [port for port in data if any(value is not None and value < 0 for value in model[port][1:])]
     timed = [port for port in data if model[port][1] is not None]
     least = min((value, port) for port in data for value in model[port][1:] if value is not None)
     results.add("liberty", not negative and len(timed) == len(data),
-                f"{corner}: {len(timed)} of {len(data)} data ports timed against the budgets on the model, "
+                f"{label}: {len(timed)} of {len(data)} data ports timed against the budgets on the model, "
                 f"worst slack {least[0]:+.3f} ns ({least[1]}), {len(negative)} negative")
     worst, port = largest_difference(model, flat, only=data)
     results.add("liberty", worst <= MODEL_TOLERANCE_NS,
-                f"{corner}: model against flat netlist with the same SDC, largest port slack difference "
+                f"{label}: model against flat netlist with the same SDC, largest port slack difference "
                 f"{worst * 1000:.1f} ps ({port})")
     for port in sorted(bounded):
         model_setup, flat_setup = model[port][1], flat[port][1]
-        print(f"NOTE  liberty        {corner}: {port} is bounded by set_max_delay -ignore_clock_latency, which the "
+        print(f"NOTE  liberty        {label}: {port} is bounded by set_max_delay -ignore_clock_latency, which the "
               f"model does not carry: slack {model_setup:+.3f} ns on the model, {flat_setup:+.3f} ns flat")
 
 
@@ -362,6 +396,19 @@ def insertion_part(args, results):
             rows.append(f"{corner} {clock} {kind} {value:.3f}")
     ok = len(rows) == 2 * 2 * len(CORNERS)
     results.add("insertion", ok, f"clock tree paths at {args.slew} ns input slew, rise: " + ", ".join(rows))
+
+
+# The shift SDC has one clock on both clock pins, and each pin must have its tree's paths.
+def shift_insertion_part(args, results, corners):
+    rows, missing = [], []
+    for corner in corners:
+        found = clock_tree_paths(shift_lib(args, corner), args.slew)
+        rows += [f"{corner} {clock} {kind} {value:.3f}" for clock, kind, value in found]
+        if len(found) != 2 * len(clock_ports(args, "shift", corner)):
+            missing.append(corner)
+    results.add("insertion", bool(rows) and not missing,
+                f"shift: clock tree paths at {args.slew} ns input slew, rise: " + ", ".join(rows)
+                + (f"; wrong count at {', '.join(missing)}" if missing else ""))
 
 
 def clock_tree_paths(path, slew):
@@ -377,7 +424,8 @@ def clock_tree_paths(path, slew):
         for kind, template, values in re.findall(
                 r"timing_type : (min_clock_tree_path|max_clock_tree_path);\s*cell_rise\((\w+)\)\s*\{\s*values\(\"([^\"]+)\"\)",
                 body):
-            found.append((pin, kind.split("_")[0], interpolate(templates[template], [float(v) for v in values.split(",")], slew)))
+            table = [float(value) for value in values.split(",")]
+            found.append((pin, kind.split("_")[0], table[0] if template == "scalar" else interpolate(templates[template], table, slew)))
     return found
 
 
@@ -422,6 +470,8 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--note", required=True)
     parser.add_argument("--slew", type=float, default=0.1)
+    parser.add_argument("--shift-corners", nargs="*", choices=CORNERS, default=[],
+                        help="corners whose shift model must exist")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     results = Results(os.path.join(args.work, "results.tsv"))
