@@ -26,3 +26,7 @@ override PIN_LAYERS_VERTICAL   = Metal2 Metal4
 override FEEDS_FILE     = signoff/hstx_compact.feeds.toml
 override SIGNOFF_CONFIG = signoff/hstx_compact.toml
 override VIEWS_DIR      = views/compact
+
+# HAND-OFF VIEWS
+# The chip times its scan shift on the compact block from timing models of mode shift.
+override HANDOFF_SHIFT_CORNERS = slow fast

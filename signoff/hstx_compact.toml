@@ -76,7 +76,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the eight chains stitched after global placement"
 
 # HAND-OFF VIEWS
-# The abstract and the timing models that the chip reads, committed from make handoff.
+# The abstract and the timing models that the chip reads, committed from make handoff, with the
+# models of mode shift at the slow and fast corners.
 [[rebuilt]]
 committed = "views/compact/hstx.lef"
 built = "build/compact/handoff/hstx.lef"
@@ -92,6 +93,14 @@ built = "build/compact/handoff/hstx_typ.lib"
 [[rebuilt]]
 committed = "views/compact/hstx_fast.lib"
 built = "build/compact/handoff/hstx_fast.lib"
+
+[[rebuilt]]
+committed = "views/compact/hstx_shift_slow.lib"
+built = "build/compact/handoff/hstx_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/compact/hstx_shift_fast.lib"
+built = "build/compact/handoff/hstx_shift_fast.lib"
 
 # OUTLINE
 # The compact derivative's bound, 20% under release 1.0's die of 4,770,470 um2.
