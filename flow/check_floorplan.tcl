@@ -55,7 +55,11 @@ set south_strip $::env(TTI_SOUTH)
 set expected {}
 foreach wrapper $north_strip { dict set expected $wrapper {R0 north} }
 foreach wrapper $south_strip { dict set expected $wrapper {MX south} }
-dict set expected $::env(STAGING) {R90 west}
+if {$::env(FLOORPLAN_PLAN) eq "compact"} {
+  dict set expected $::env(STAGING) {R0 band}
+} else {
+  dict set expected $::env(STAGING) {R90 west}
+}
 dict set expected $::env(WINDOW) {R90 east}
 dict for {wrapper plan} $expected {
   lassign $plan orient side
@@ -69,6 +73,7 @@ dict for {wrapper plan} $expected {
     south { if {$y0 - $core_ly > $row_height} { finding "$wrapper is not flush with the south edge" } }
     west  { if {$x0 - $core_lx > $site_width} { finding "$wrapper is not flush with the west edge" } }
     east  { if {$x0 < $core_lx + 0.75 * $core_width} { finding "$wrapper is not at the band's east end" } }
+    band  { if {$x0 > $core_lx + 0.25 * $core_width} { finding "$wrapper is not at the band's west end" } }
   }
 }
 # Strips run west to east in order, right-justified, at least two halos apart.

@@ -21,6 +21,8 @@ override CORE_AREA = 10.08 11.34 2460.00 1530.90
 override FLOORPLAN_PLAN        = compact
 override CORE_UTILIZATION      = 66.64
 override PIN_LAYERS_VERTICAL   = Metal2 Metal4
+# Rows between the south strip's and the staging memory's read-register strips.
+override STAGING_CHANNEL       = 120
 
 # FEED POINTS AND SIGN-OFF
 override FEEDS_FILE     = signoff/hstx_compact.feeds.toml

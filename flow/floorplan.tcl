@@ -94,10 +94,20 @@ if {$plan eq "compact"} {
 set band_y0 [expr {$core_ly + $tti_height}]
 set band_y1 $north_y
 set staging [wrapper_macro $::env(STAGING)]
-set staging_width [um [[$staging getMaster] getHeight]]
-set staging_height [um [[$staging getMaster] getWidth]]
-set staging_y [snap_y [expr {$band_y0 + $gap}] up]
-put_macro $staging $core_lx $staging_y R90
+if {$plan eq "compact"} {
+  # Turned, the staging memory would need 884 um of band between both strips' read-register strips,
+  # and the compact band has 843. It lies upright over the south strip's west end instead, pins facing
+  # south across a channel that collection shares with that strip's pin edge.
+  set staging_width [um [[$staging getMaster] getWidth]]
+  set staging_height [um [[$staging getMaster] getHeight]]
+  set staging_y [snap_y [expr {$band_y0 + 2 * ($halo + $::env(DOUT_DEPTH)) + $::env(STAGING_CHANNEL)}] up]
+  put_macro $staging $strip_x0 $staging_y R0
+} else {
+  set staging_width [um [[$staging getMaster] getHeight]]
+  set staging_height [um [[$staging getMaster] getWidth]]
+  set staging_y [snap_y [expr {$band_y0 + $gap}] up]
+  put_macro $staging $core_lx $staging_y R90
+}
 
 set window [wrapper_macro $::env(WINDOW)]
 set window_width [um [[$window getMaster] getHeight]]
@@ -193,11 +203,11 @@ set fabric_area [cell_area $fabric_insts]
 set fence_area [expr {$::env(FABRIC_FENCE_FACTOR) * $fabric_area}]
 set fabric_y1 [expr {$band_y1 - $halo - $::env(DOUT_DEPTH)}]
 if {$plan eq "compact"} {
-  # The slot's rows and a box east of the staging memory's read registers, as wide as from there to
-  # the slot's east side and as deep as the area asks.
+  # The slot's rows and a box under the north strip's first memory, from the west edge to the slot's
+  # east side and as deep as the area asks.
   set corner_box [list [expr {$slot_x0 + $halo}] $fabric_y1 [expr {$slot_x1 - $halo}] $core_uy]
   set corner_area [expr {([lindex $corner_box 2] - [lindex $corner_box 0]) * ([lindex $corner_box 3] - [lindex $corner_box 1])}]
-  set band_x0 [expr {$core_lx + $staging_width + $halo + $::env(DOUT_DEPTH)}]
+  set band_x0 $core_lx
   set band_x1 [lindex $corner_box 2]
   set band_width [expr {$band_x1 - $band_x0}]
   set band_depth [expr {($fence_area - $corner_area) / $band_width}]
@@ -214,7 +224,7 @@ fence fabric_fence [list $corner_box $band_box] $fabric_insts
 puts [format "fabric unit: %.0f um2 of cells in %.0f um2 of fence" $fabric_area [expr {$corner_area + $band_width * $band_depth}]]
 
 if {$plan eq "compact"} {
-  set sequencer_box [list $core_lx $core_ly [expr {$strip_x0 - $halo}] [expr {$staging_y - $halo}]]
+  set sequencer_box [list $core_lx $core_ly [expr {$strip_x0 - $halo}] [expr {$band_y0 + $halo + $::env(DOUT_DEPTH)}]]
 } else {
   set sequencer_box [list $core_lx $core_ly [expr {$strip_x0 - 2 * $halo}] [expr {$staging_y - 2 * $halo}]]
 }
