@@ -24,8 +24,8 @@ SCAN_MODELS        = $(SCAN_CELLS)/sg13g2_udp.v $(SCAN_CELLS)/sg13g2_stdcell.v \
                      $(MACROS:%=$(SCAN_SRAM)/%.v) $(SCAN_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 scan-shift:
-	@test -n "$(SIM_GATE_RUN)" || { echo "scan-shift: tools/tools.mk sets no SIM_GATE_RUN"; exit 1; }
-	@SIM_GATE_RUN="$(SIM_GATE_RUN)" SCAN_MODELS="$(SCAN_MODELS)" SCAN_CHAINS=$(SCAN_CHAINS) \
+	@test -n "$(SIM_GATE_RUN)" && test -n "$(SIM_LIST)" || { echo "scan-shift: tools/tools.mk sets no SIM_GATE_RUN or SIM_LIST"; exit 1; }
+	@SIM_GATE_RUN="$(SIM_GATE_RUN)" SIM_LIST="$(SIM_LIST)" SCAN_MODELS="$(SCAN_MODELS)" SCAN_CHAINS=$(SCAN_CHAINS) \
 	  SCAN_SHIFT_PERIOD=$(SCAN_SHIFT_PERIOD) flow/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_SHIFT_DIR)
 
 # FOUR-STATE RESET
@@ -41,7 +41,7 @@ RESET_X_MODELS  = tb/cells/sg13g2_slgcp_1.sv \
                   $(RESET_X_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 reset-x:
-	@test -n "$(SIM_X_RUN)" || { echo "reset-x: tools/tools.mk sets no SIM_X_RUN"; exit 1; }
+	@test -n "$(SIM_X_RUN)" && test -n "$(SIM_LIST)" || { echo "reset-x: tools/tools.mk sets no SIM_X_RUN or SIM_LIST"; exit 1; }
 	@mkdir -p $(RESET_X_DIR)
 	@rtl=$$(python3 flow/design_files.py $(RESET_X_DESIGN) files) && test -n "$$rtl" \
 	  || { echo "reset-x: $(RESET_X_DESIGN) names no RTL file"; exit 1; }; \
@@ -49,9 +49,9 @@ reset-x:
 	  test -s $$file || { echo "reset-x: $$file is missing"; exit 1; }; \
 	done; \
 	echo "reset-x: RTL of $(RESET_X_DESIGN)"; \
-	printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps --top reset_x_tb $$rtl $(RESET_X_MODELS) tb/reset_x_tb.sv \
-	  > $(RESET_X_DIR)/files.f
-	@$(SIM_X_RUN) -f $(RESET_X_DIR)/files.f > $(RESET_X_DIR)/sim.log 2>&1; status=$$?; \
+	SIM_TOP=reset_x_tb SIM_TIMESCALE=1ns/1ps SIM_DEFINES=FUNCTIONAL \
+	  $(SIM_LIST) $(RESET_X_DIR)/files.f $$rtl $(RESET_X_MODELS) tb/reset_x_tb.sv
+	@$(SIM_X_RUN) $(RESET_X_DIR)/files.f > $(RESET_X_DIR)/sim.log 2>&1; status=$$?; \
 	grep '^RESETX' $(RESET_X_DIR)/sim.log; \
 	last=$$(grep -E '^RESETX (PASS|FAIL)' $(RESET_X_DIR)/sim.log | tail -n 1); \
 	if [ $$status -ne 0 ] || [ "$$last" != "RESETX PASS" ]; then \

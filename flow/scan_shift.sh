@@ -14,6 +14,7 @@ fail() {
 }
 
 test -n "${SIM_GATE_RUN:-}" || fail "no simulator command (SIM_GATE_RUN)"
+test -n "${SIM_LIST:-}" || fail "no file list command (SIM_LIST)"
 test -n "$models" || fail "no cell models (SCAN_MODELS)"
 for file in "$netlist" "$chain_report" $models tb/scan_shift_tb.sv; do
   test -s "$file" || fail "$file is missing or empty"
@@ -41,16 +42,13 @@ lengths=$(awk -v chains="$chains" -F'\t' '
 echo "scan-shift: $lengths"
 
 # FILE LIST
-{
-  echo "--timescale 1ns/1ps"
-  echo "--top scan_shift_tb"
-  for file in $models "$netlist" tb/scan_shift_tb.sv; do echo "$file"; done
-} > "$work/files.f"
+SIM_TOP=scan_shift_tb SIM_TIMESCALE=1ns/1ps $SIM_LIST "$work/files.f" $models "$netlist" tb/scan_shift_tb.sv \
+  || fail "cannot write $work/files.f"
 
 # SHIFT
 # Every flop starts at x, so nothing before the first pattern bit reaches scan_out is judged, and a
 # chain that never flushes its x fails. The run takes seconds, so the 15-minute limit only stops a hang.
-timeout 900 $SIM_GATE_RUN -f "$work/files.f" $lengths +period_ns="$period" > "$work/shift.log" 2>&1
+timeout 900 $SIM_GATE_RUN "$work/files.f" $lengths +period_ns="$period" > "$work/shift.log" 2>&1
 status=$?
 grep '^SCAN' "$work/shift.log"
 last=$(grep '^SCAN \(PASS\|FAIL\)' "$work/shift.log" | tail -n 1)

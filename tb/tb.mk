@@ -7,6 +7,7 @@ TB_TOP      ?= hstx_rules_tb
 TB_RUNS     ?= workload peak idle onecarrier mixed ratematch latest reset_clk reset_fab reset_both errors
 TB_STARTS   ?= zeros ones
 TB_PERIOD    = 9.3
+TB_TIMESCALE = 1ns/1ps
 TB_PLUSARGS ?=
 TB_DESIGN   ?= design.json
 
@@ -44,7 +45,7 @@ endef
 $(TB_BIN): $(TB_FILES) $(wildcard $(addsuffix /*.sv,$(TB_INCLUDE))) $(TB_DESIGN)
 	@test -n "$(TB_RTL)" || { echo "bench: $(TB_DESIGN) names no RTL file"; exit 1; }
 	@mkdir -p $(TB_DIR)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL --build-jobs 1 \
+	verilator --binary --timing -Wno-fatal --timescale $(TB_TIMESCALE) -DFUNCTIONAL --build-jobs 1 \
 	  --x-initial unique --x-assign unique $(addprefix -I,$(TB_INCLUDE)) \
 	  --top-module $(TB_TOP) -Mdir $(TB_DIR)/obj -o $(TB_TOP) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
 	  || { grep -m 20 -e '%Error' $(TB_DIR)/build.log; tail -n 5 $(TB_DIR)/build.log; exit 1; }
@@ -86,17 +87,17 @@ bench-rules-check: $(TB_BIN)
 	done; \
 	exit $$failed
 
-# The simulator's command comes from tools/tools.mk.
+# The simulator's command and file list come from tools/tools.mk.
 bench-sim: $(TB_FILES) $(TB_DESIGN)
-	@test -n "$(SIM_RUN)" || { echo "bench-sim: tools/tools.mk sets no SIM_RUN"; exit 1; }
+	@test -n "$(SIM_RUN)" && test -n "$(SIM_LIST)" || { echo "bench-sim: tools/tools.mk sets no SIM_RUN or SIM_LIST"; exit 1; }
 	@test -n "$(TB_RTL)" || { echo "bench-sim: $(TB_DESIGN) names no RTL file"; exit 1; }
 	@mkdir -p $(TB_DIR)
-	@printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps --top $(TB_TOP) $(addprefix -I,$(TB_INCLUDE)) $(TB_FILES) \
-	  > $(TB_DIR)/sim_files.f
+	@SIM_TOP=$(TB_TOP) SIM_TIMESCALE=$(TB_TIMESCALE) SIM_DEFINES=FUNCTIONAL SIM_INCLUDES="$(TB_INCLUDE)" \
+	  $(SIM_LIST) $(TB_DIR)/sim_files.f $(TB_FILES)
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	  log=$(TB_DIR)/sim_$$run.log; \
-	  $(SIM_RUN) -f $(TB_DIR)/sim_files.f +test=$$run $(TB_PLUSARGS) +period_ns=$(TB_PERIOD) > $$log 2>&1 || failed=1; \
+	  $(SIM_RUN) $(TB_DIR)/sim_files.f +test=$$run $(TB_PLUSARGS) +period_ns=$(TB_PERIOD) > $$log 2>&1 || failed=1; \
 	  $(call tb_judge,$$log); \
 	  printf '%-11s %s  %s\n' $$run $$verdict "$$reason"; \
 	done; \

@@ -26,12 +26,15 @@ EQ_RUN       = EQ_TOOL=$(EQ_TOOL) EQ_TEMPLATE=$(EQ_TEMPLATE) EQ_BUDGET_S=$(EQ_BU
 TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT) $(PNR_CHECK)
 
 # SIMULATION
+# A target sets SIM_TOP, SIM_TIMESCALE, SIM_DEFINES and SIM_INCLUDES for SIM_LIST, which writes the
+# file list. Each run command ends in the word that reads a list, so the list's name must come next.
 SIM_TOOL = poppy
-SIM_RUN  = $(SIM_TOOL) sim --threads 1
+SIM_LIST = tools/sim_list.sh
+SIM_RUN  = $(SIM_TOOL) sim --threads 1 -f
 
 # Four-state runs start every register and memory word at x, the simulator's default.
-SIM_X_RUN = $(SIM_TOOL) sim --threads 1
+SIM_X_RUN = $(SIM_TOOL) sim --threads 1 -f
 
 # Gate-level runs read the kit's cell models with their specify blocks left out, so every cell
 # switches at zero delay. Shift timing is sign-off's.
-SIM_GATE_RUN = $(SIM_TOOL) sim --threads 1 -nospecify
+SIM_GATE_RUN = $(SIM_TOOL) sim --threads 1 -nospecify -f

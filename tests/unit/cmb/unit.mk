@@ -39,7 +39,7 @@ unit-cmb: unit-cmb-data $(CMB_BINARY)
 # assertion that fails there does not stop the run, so the log is searched for errors too.
 unit-cmb-sim: unit-cmb-data
 	@test -n "$(SIM_RUN)" || (echo "UNIT FAIL: SIM_RUN is not defined"; exit 1)
-	printf '%s\n' -DFUNCTIONAL $(CMB_RTL) $(CMB_TB) > $(CMB_BUILD)/files.f
-	$(SIM_RUN) -f $(CMB_BUILD)/files.f --top tb_cmb +data=$(CMB_DATA) > $(CMB_BUILD)/sim.log 2>&1; tail -2 $(CMB_BUILD)/sim.log
+	SIM_TOP=tb_cmb SIM_DEFINES=FUNCTIONAL $(SIM_LIST) $(CMB_BUILD)/files.f $(CMB_RTL) $(CMB_TB)
+	$(SIM_RUN) $(CMB_BUILD)/files.f +data=$(CMB_DATA) > $(CMB_BUILD)/sim.log 2>&1; tail -2 $(CMB_BUILD)/sim.log
 	@grep -qx "UNIT PASS" $(CMB_BUILD)/sim.log
 	@! grep -qi "error" $(CMB_BUILD)/sim.log || (echo "UNIT FAIL: the simulator reported errors"; exit 1)

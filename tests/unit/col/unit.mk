@@ -47,6 +47,6 @@ unit-col-lanes: unit-col-data
 # The simulator's command comes from the tool settings as SIM_RUN.
 unit-col-sim: unit-col-data
 	@test -n "$(SIM_RUN)" || { echo "UNIT FAIL: SIM_RUN is not set"; exit 1; }
-	printf '%s\n' -DFUNCTIONAL rtl/hstx_pkg.sv $(COL_UNIT) $(COL_TB) > $(COL_BUILD)/files.f
-	$(SIM_RUN) -f $(COL_BUILD)/files.f --top tb_col +data=$(COL_BUILD) > $(COL_BUILD)/sim.log 2>&1; cat $(COL_BUILD)/sim.log
+	SIM_TOP=tb_col SIM_DEFINES=FUNCTIONAL $(SIM_LIST) $(COL_BUILD)/files.f rtl/hstx_pkg.sv $(COL_UNIT) $(COL_TB)
+	$(SIM_RUN) $(COL_BUILD)/files.f +data=$(COL_BUILD) > $(COL_BUILD)/sim.log 2>&1; cat $(COL_BUILD)/sim.log
 	@grep -qx "UNIT PASS" $(COL_BUILD)/sim.log

@@ -58,7 +58,7 @@ unit-sel-lanes: unit-sel-data
 # The simulator's command comes from the tool settings as SIM_RUN.
 unit-sel-sim: unit-sel-data
 	@test -n "$(SIM_RUN)" || { echo "UNIT FAIL: SIM_RUN is not set"; exit 1; }
-	printf '%s\n' rtl/hstx_pkg.sv $(SEL_UNIT) $(SEL_TB) > $(SEL_BUILD)/files.f
-	$(SIM_RUN) -f $(SEL_BUILD)/files.f --top tb_sel +vec=$(SEL_BUILD)/directed > $(SEL_BUILD)/sim.log 2>&1; tail -3 $(SEL_BUILD)/sim.log
+	SIM_TOP=tb_sel $(SIM_LIST) $(SEL_BUILD)/files.f rtl/hstx_pkg.sv $(SEL_UNIT) $(SEL_TB)
+	$(SIM_RUN) $(SEL_BUILD)/files.f +vec=$(SEL_BUILD)/directed > $(SEL_BUILD)/sim.log 2>&1; tail -3 $(SEL_BUILD)/sim.log
 	@grep -qx "UNIT PASS" $(SEL_BUILD)/sim.log
 	@! grep -qi "error" $(SEL_BUILD)/sim.log || { echo "UNIT FAIL: the simulator reported errors"; exit 1; }
