@@ -82,7 +82,9 @@ Records:
   clk period and a larger hold uncertainty, with sign-off's figures before
   and after, and the stage on the real layout, where it changed nothing,
 - ``handoff-views.rst``, the hand-off views of the run 12 layout and their
-  first load as the chip would read them.
+  first load as the chip would read them,
+- Bench in the team's simulator, the eleven runs of ``make bench-sim`` on
+  the release RTL, against the same runs in Verilator.
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
