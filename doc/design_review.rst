@@ -409,3 +409,72 @@ constraints and flow, found these.
        374, the rest memory reads out of reach); the stage inside every
        ``make signoff``, which found nothing to change on run 13's layout
      - passes
+
+Compact outline review
+----------------------
+
+The floorplan of the compact outline (specification, Compact outline) was
+read before its first layout run by a reviewer who had no part in it and
+was given the requirements and the plan. The reviewer worked the areas, pin
+counts, distances, clock tree and grid through it, with a rough global
+route of its own on the first floorplan database. The first two rows
+changed the plan before any layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - K1
+     - The staging memory, turned at the band's west end, needs 784.48 +
+       2 x (10 + 30 + 10) = 884.48 um of a band 842.90 um high. It covered
+       the pin edges of u_tti0 and u_tti3, left no rows for 12 of u_tti0's
+       read registers and 3 rows for u_tti3's, and closed the southwest
+       column to the north. The rough route overflowed 98 gcell edges,
+       about 140 tracks short, all at the column's exits.
+     - serious
+     - The staging memory lies upright (R0) over u_tti0 with a 120 um
+       channel between the two read-register strips, so the column opens
+       north into the band and no strip's pin edge is covered.
+     - first compact placement and global route (run 15)
+     - open
+   * - K2
+     - The compact configuration's feed points were the release's, up to
+       x = 2,739 um and y = 1,700 um, outside the die.
+     - serious
+     - ``make feed-points VARIANT=compact`` writes them from the compact
+       grid (81 straps of each net, 648 VDD and 567 VSS points), and
+       ``make feed-points-check VARIANT=compact`` holds the file to it.
+     - feed-point check in CI; sign-off ir of the compact layout
+     - open
+   * - K3
+     - With the turned staging memory, 59 of its 128 data pins faced the
+       fabric fence rather than selection and collection.
+     - minor
+     - Follows from K1: the pins face south into the staging channel, and
+       the fabric fence lies above the memory.
+     - first compact placement (run 15)
+     - open
+   * - K4
+     - The plan compared all cells over all rows (54%) with release 1.0's
+       cells outside the fences over rows outside the fences (37%). Like
+       for like, the compact band reaches 53.2% at placement and 59.8% on
+       the final layout, at the placement density target of 0.60.
+     - minor
+     - Figures corrected in the specification. Congestion is judged at
+       placement and global route of each run.
+     - congestion map and global route of each compact run
+     - open
+   * - K5
+     - Smaller figures were off: the strips leave 56.48 um free (not
+       96), the sequencer column has 16,025 um2 of rows and held 4,668 um2
+       in release 1.0, and the slot's fence is 380.20 um deep.
+     - minor
+     - Corrected in the specification.
+     - specification, Compact outline
+     - passes

@@ -512,80 +512,95 @@ fill 66.6% of it, against 53% in release 1.0.
 Floorplan
 ~~~~~~~~~
 
-The core is 2,450 um wide, and three TTI memories in a row take 2,353 um,
-so each strip fills its edge but for 96 um. That leaves no west corner for
-the fabric unit or the sequencer, and the plan is drawn again from the data
-flow: fabric words come in through a slot in the north strip into u_in,
-selection writes the staging memory at the band's west end, collection
-reads it and writes the strips, readout reads the strips and the window,
-and the combiner sends the samples east.
+Three TTI memories with two 20 um gaps take 2,393.44 um of the 2,449.92 um
+core width, so each strip leaves only 56.48 um of its edge free. There is
+no west corner for the fabric unit or the sequencer, and the staging
+memory no longer fits turned at the band's west end: with a read-register
+strip and two halos on each side it would need 884.48 um of a band that is
+842.90 um high. The plan is therefore drawn again from the data flow.
+Fabric words come in through a slot in the north strip into u_in,
+selection writes the staging memory, collection reads it and writes the
+strips, readout reads the strips and the window, and the combiner sends
+the samples east.
 
-=============  ==============  ======  ======================================
-macro          lower left (um)  orient  note
-=============  ==============  ======  ======================================
-u_tti0         66.24, 11.34    MX      south strip, pins north
-u_tti1         870.72, 11.34   MX
-u_tti2         1,675.20, 11.34 MX      flush with the east edge
-u_tti3         10.08, 1,190.70 R0      north strip, pins south, flush west
-u_tti4         870.72, 1,190.70 R0     fabric slot between u_tti3 and u_tti4
-u_tti5         1,675.20, 1,190.70 R0   flush with the east edge
-u_stg          10.08, 370.44   R90     band's west end, pins east
-u_win          2,220.96, 559.44 R90    band's east end, pins east
-=============  ==============  ======  ======================================
+=======  ==================  ======  ========================================
+macro    lower left (um)     orient  note
+=======  ==================  ======  ========================================
+u_tti0   66.24, 11.34        MX      south strip, pins north
+u_tti1   870.72, 11.34       MX
+u_tti2   1,675.20, 11.34     MX      flush with the east edge
+u_tti3   10.08, 1,190.70     R0      north strip, pins south, flush west
+u_tti4   870.72, 1,190.70    R0      fabric slot west of it
+u_tti5   1,675.20, 1,190.70  R0      flush with the east edge
+u_stg    66.24, 548.10       R0      over u_tti0, pins south
+u_win    2,220.96, 559.44    R90     band's east end, pins east
+=======  ==================  ======  ========================================
 
 - The south strip is right-justified with 20 um gaps, which leaves a 56.16
-  um column at the southwest corner (46 um of rows inside the halo). The
-  clock, reset and frame-strobe pins sit on the south edge below it, and
-  the scan pins on the west edge beside it. It holds the sequencer and the
-  first-level clock gates, 4,134 um2 of cells in 15,069 um2 of rows.
+  um column at the southwest corner (46.16 um of rows inside the halo).
+  The clock, reset and frame-strobe pins sit on the south edge below it,
+  and the scan pins on the west edge beside it and above it. The column
+  holds the sequencer and the 15 first-level clock gates (4,668 um2 of
+  cells at placement in release 1.0) in 16,025 um2 of rows, and it opens
+  north into the band's west edge.
 - The north strip puts u_tti3 flush west and u_tti4 and u_tti5 above their
   south twins, which leaves a 76.16 um slot between u_tti3 and u_tti4. The
   72 fabric pins enter there, on Metal2 and Metal4 at 0.96 um or more
-  apart (about 69 um of edge). The slot's rows (56 um wide, 340 um deep)
-  belong to the fabric fence, so the fabric inputs meet their first gates
-  within the slot.
-- The band between the strips is 842.90 um high. The staging memory stands
-  turned (R90) at its west end, 20 um above the south strip's halo, with
-  35.78 um left above it. Its pins face east toward selection and
-  collection.
-- The fabric fence takes the slot's rows and a box east of the staging
-  memory's read registers under the north strip's read registers, sized
-  as before at 2.8 times the unit's synthesized area less the next
-  descriptor table.
+  apart on each layer (34.6 um of edge a layer). The slot's rows (56.16 um
+  wide, 380.20 um from the north strip's read-register strip to the core's
+  top) belong to the fabric fence.
+- The staging memory lies upright over the west end of the south strip,
+  aligned with u_tti0, pins facing south. Between its read-register strip
+  and u_tti0's lies a 120 um channel (STAGING_CHANNEL), where collection
+  meets both pin edges. Selection writes it from the channel's east end
+  and from above, over its top on Metal5.
+- The fabric fence takes the slot's rows and a box under u_tti3, from the
+  west edge to the slot's east side (850.64 um) and 238 um deep, above the
+  staging memory. It is sized as before at 2.8 times the unit's
+  synthesized area less the next descriptor table (80,320 um2 in 224,896
+  um2).
 - The window memory stands turned at the band's east end with a 120 um
   channel to the east edge for the combiner and the sample pins.
 - Halos stay at 10 um, macro gaps at two halos, read-register strips at 30
-  um along every pin edge.
+  um along every pin edge. Only the window memory stands turned, so the
+  512x64 now takes the upright memories' Metal5 grid.
 
 Derived figures
 ~~~~~~~~~~~~~~~
 
-=========================================  ================================
-figure                                     value
-=========================================  ================================
-rows in the band and both slots, less      1,819,600 um2
-macros with their halos
-placed cells of release 1.0 (placement,    883,900 um2 (48.6%),
-final layout)                              977,980 um2 (53.7%)
-fabric slot                                76.16 um wide, 336.46 um deep
-southwest column                           56.16 um wide, 336.46 um deep
-channel above the staging memory           35.78 um
-window channel to the east edge            120 um
-=========================================  ================================
+===========================================  ================================
+figure                                       value
+===========================================  ================================
+rows outside the fences                      1,410,900 um2
+cells outside the fences, release 1.0        751,123 um2 at placement,
+                                             843,311 um2 final
+density outside the fences                   53.2% at placement,
+                                             59.8% final (37.4% in release
+                                             1.0)
+fabric slot                                  76.16 um between macros
+southwest column                             56.16 um wide, 336.46 um deep
+channel between u_tti0 and u_stg             120 um of rows between the
+                                             read-register strips
+window channel to the east edge              120 um
+farthest sink from the clock pin             about 3,584 um (release 1.0:
+                                             3,990 um)
+===========================================  ================================
 
-Release 1.0 placed its cells at about 37% in the band. The compact band
-takes them at 54%, so the placement density target of 0.60 leaves little
-room for the placer to spread them, and congestion along the pin edges and
-around the fabric fence is the main risk.
+The band outside the fences reaches the placement density target of 0.60
+on the final layout, against 37% in release 1.0, so congestion along the
+pin edges, in the staging channel and around the fabric fence is the main
+risk. The read-register strips hold about 163,000 um2 of rows at 13 to 16%
+use.
 
-The clock enters at the southwest corner and climbs the southwest column to
-the band. The farthest sinks are the read registers of u_tti5 and the
-combiner at the east end, about 3,550 um of Manhattan wire from the clock
-pin, against about 3,990 um in release 1.0, whose tree gave 2.28 ns of
-insertion at the slow corner. The first-level gates stay beside the clock
-pins, so every gated branch climbs the column.
+The clock enters at the southwest corner and climbs the column to the
+band. The farthest sinks are the read registers of u_tti5 and the combiner
+at the east end. Release 1.0's tree gave 2.28 ns of insertion at the slow
+corner over 3,990 um, so the shorter distances leave margin under 2.7 ns.
+The first-level gates stay beside the clock pins, so every gated branch
+leaves the column northward.
 
 The grid keeps its pitches: Metal5 straps over the upright memories,
-TopMetal1 straps over the whole core and the turned memories. The chip's
-feed points follow from the new TopMetal1 straps and are derived again
-from the grid.
+TopMetal1 straps over the whole core and over the window memory. The
+chip's feed points follow from the new TopMetal1 straps (81 of each net,
+648 VDD and 567 VSS points) and are written from the grid by ``make
+feed-points VARIANT=compact``.

@@ -23,6 +23,8 @@ override CORE_UTILIZATION      = 66.64
 override PIN_LAYERS_VERTICAL   = Metal2 Metal4
 # Rows between the south strip's and the staging memory's read-register strips.
 override STAGING_CHANNEL       = 120
+# The way north along the west edge, beside the staging memory, is 106 um wide.
+override STAGING_OFFSET        = 60
 
 # FEED POINTS AND SIGN-OFF
 override FEEDS_FILE     = signoff/hstx_compact.feeds.toml

@@ -97,11 +97,12 @@ set staging [wrapper_macro $::env(STAGING)]
 if {$plan eq "compact"} {
   # Turned, the staging memory would need 884 um of band between both strips' read-register strips,
   # and the compact band has 843. It lies upright over the south strip's west end instead, pins facing
-  # south across a channel that collection shares with that strip's pin edge.
+  # south across a channel that collection shares with that strip's pin edge. It stands a little east
+  # of that memory, so that the column's nets have a wider way north along the west edge.
   set staging_width [um [[$staging getMaster] getWidth]]
   set staging_height [um [[$staging getMaster] getHeight]]
   set staging_y [snap_y [expr {$band_y0 + 2 * ($halo + $::env(DOUT_DEPTH)) + $::env(STAGING_CHANNEL)}] up]
-  put_macro $staging $strip_x0 $staging_y R0
+  put_macro $staging [snap_x [expr {$strip_x0 + $::env(STAGING_OFFSET)}] up] $staging_y R0
 } else {
   set staging_width [um [[$staging getMaster] getHeight]]
   set staging_height [um [[$staging getMaster] getWidth]]
