@@ -192,6 +192,11 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) feed-points-check
+	$(MAKE) place VARIANT=compact
+	$(MAKE) equiv VARIANT=compact
+	$(MAKE) signoff-early VARIANT=compact
+	$(MAKE) check-floorplan VARIANT=compact
+	$(MAKE) feed-points-check VARIANT=compact
 
 # SIGN-OFF
 # Rebuilds the layout to GDS through the ECO stage, builds the hand-off views, runs the sign-off command

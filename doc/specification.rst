@@ -532,7 +532,7 @@ u_tti2   1,675.20, 11.34     MX      flush with the east edge
 u_tti3   10.08, 1,190.70     R0      north strip, pins south, flush west
 u_tti4   870.72, 1,190.70    R0      fabric slot west of it
 u_tti5   1,675.20, 1,190.70  R0      flush with the east edge
-u_stg    66.24, 548.10       R0      over u_tti0, pins south
+u_stg    126.24, 548.10      R0      over u_tti0, pins south
 u_win    2,220.96, 559.44    R90     band's east end, pins east
 =======  ==================  ======  ========================================
 
@@ -550,7 +550,8 @@ u_win    2,220.96, 559.44    R90     band's east end, pins east
   wide, 380.20 um from the north strip's read-register strip to the core's
   top) belong to the fabric fence.
 - The staging memory lies upright over the west end of the south strip,
-  aligned with u_tti0, pins facing south. Between its read-register strip
+  60 um east of u_tti0 (STAGING_OFFSET), pins facing south. The band's
+  west edge beside it keeps 106 um of rows, the column's way north. Between its read-register strip
   and u_tti0's lies a 120 um channel (STAGING_CHANNEL), where collection
   meets both pin edges. Selection writes it from the channel's east end
   and from above, over its top on Metal5.

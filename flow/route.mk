@@ -72,7 +72,7 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(SUM_DIR)/gds.sum
 
 $(FINAL_DIR)/$(DESIGN_TOP).def: $(RESULTS_DIR)/11_eco.odb
 
-.PHONY: cts global-route route finish eco gds eco-trial
+.PHONY: cts global-route route finish eco gds eco-trial lib-compare
 cts: $(RESULTS_DIR)/7_cts.odb $(REPORTS_DIR)/7_cts_clocks.rpt
 global-route: cts $(RESULTS_DIR)/8_global_route.odb
 route: global-route $(RESULTS_DIR)/9_route.odb
@@ -100,3 +100,23 @@ eco-trial: $(RESULTS_DIR)/10_finish.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	  || (tail -40 $(ECO_TRIAL_DIR)/11_eco.log; exit 1)
 	$(PNR_CHECK) $(ECO_TRIAL_DIR)/11_eco.log
 	@grep '^eco:' $(ECO_TRIAL_DIR)/11_eco.log
+
+# CELL LIBRARY REVISIONS
+# The final layout timed with sign-off's parasitics twice, once with the kit's cell Liberty and once with
+# the platform's, which sign-off reads, at the slow and fast corners in both modes.
+LIB_COMPARE_DIR = $(BUILD_ROOT)/lib-compare
+KIT_LIB_DIR     = $(PDK_DIR)/libs.ref/sg13g2_stdcell/lib
+
+lib-compare: $(RESULTS_DIR)/11_eco.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+	@mkdir -p $(LIB_COMPARE_DIR)
+	@for name in kit platform; do \
+	  case $$name in \
+	    kit) slow=$(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib; fast=$(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib;; \
+	    platform) slow=$(ECO_STD_LIB_SLOW); fast=$(ECO_STD_LIB_FAST);; \
+	  esac; \
+	  STAGE=lib_compare STAGE_IN=$(RESULTS_DIR)/11_eco.odb COMPARE_NAME=$$name COMPARE_LIB_SLOW=$$slow COMPARE_LIB_FAST=$$fast \
+	    $(PNR_RUN) -log $(LIB_COMPARE_DIR)/$$name.log flow/lib_compare.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LIB_COMPARE_DIR)/$$name.log; exit 1; }; \
+	  $(PNR_CHECK) $(LIB_COMPARE_DIR)/$$name.log || exit 1; \
+	done
+	@python3 flow/lib_compare.py $(LIB_COMPARE_DIR)/kit.log $(LIB_COMPARE_DIR)/platform.log
