@@ -30,3 +30,9 @@ override STAGING_OFFSET        = 60
 override FEEDS_FILE     = signoff/hstx_compact.feeds.toml
 override SIGNOFF_CONFIG = signoff/hstx_compact.toml
 override VIEWS_DIR      = views/compact
+
+# FENCE EDGE
+# No side of the fabric fence may reach full usage on any layer. The release's hot span lies elsewhere
+# in this outline, so its table is left out.
+override EDGE_LIMIT    = 100
+override EDGE_HOT_SPAN =

@@ -1,5 +1,11 @@
 # The viewer stays open after a failed command, so every step runs under catch and the script always
 # ends with an exit code of its own.
+proc box_microns {box} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+    [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
+}
+
 proc edge_usage {} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
@@ -24,6 +30,7 @@ proc edge_usage {} {
     set y [expr {double([$box yMin]) / $units}]
     if {$edge_y eq "" || $y < $edge_y} { set edge_y $y }
   }
+  if {$edge_y eq ""} { error "fabric_fence has no boxes" }
   set edge_x0 {}
   set edge_x1 {}
   foreach box [$region getBoundaries] {
@@ -33,13 +40,40 @@ proc edge_usage {} {
   }
   puts [format "edge: fabric fence south edge at y = %.2f um, x = %.2f to %.2f um" $edge_y $edge_x0 $edge_x1]
 
+  # FENCE, ROWS AND GCELLS
+  # The check takes the outline of the fence's boxes and keeps the sides that have rows just outside. The
+  # heat maps give gcell corners to four significant digits only, so the exact grid is written too.
+  set geometry [open $::env(EDGE_DIR)/geometry.txt w]
+  puts $geometry "die [box_microns [$block getDieArea]]"
+  foreach box [$region getBoundaries] {
+    puts $geometry "fence [box_microns $box]"
+  }
+  set rows 0
+  foreach row [$block getRows] {
+    puts $geometry "row [box_microns [$row getBBox]]"
+    incr rows
+  }
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} { error "global route left no gcell grid" }
+  puts $geometry "grid x [lmap x [$grid getGridX] { format %.3f [expr {$x / double($units)}] }]"
+  puts $geometry "grid y [lmap y [$grid getGridY] { format %.3f [expr {$y / double($units)}] }]"
+  close $geometry
+  if {$rows == 0} { error "the layout has no rows" }
+  puts "edge: fabric fence [llength [$region getBoundaries]] boxes, $rows rows"
+
   # USAGE BY LAYER
-  foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    gui::set_heatmap Routing Layer $layer
+  set tech [ord::get_db_tech]
+  set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $lowest || $level > $highest} continue
+    set name [$layer getName]
+    gui::set_heatmap Routing Layer $name
     gui::set_heatmap Routing rebuild
-    set csv $::env(EDGE_DIR)/$layer.csv
+    set csv $::env(EDGE_DIR)/$name.csv
     gui::dump_heatmap Routing $csv
-    puts "edge: $layer $csv"
+    puts "edge: layer $name $csv"
   }
   puts "edge: y $edge_y x0 $edge_x0 x1 $edge_x1"
 }
