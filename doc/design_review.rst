@@ -384,8 +384,10 @@ constraints and flow, found these.
      - The table is placed outside the fence (``FABRIC_FREE``), beside its
        readers, so only its write word and load enables cross. The
        low-density strip beside the edge is removed.
-     - ``make edge-usage``, run 13 (Metal4 at the old hot span from 100% to
-       67% of capacity, worst on the edge 93%)
+     - ``make edge-usage``, runs 13 and 14 (along the south edge Metal2 and
+       Metal3 at 100% of capacity, full usage without overflow, Metal4 at
+       93.3% and Metal5 at 58.8%, and Metal4 at the old hot span down from
+       100% to 66.7%)
      - passes
    * - C6
      - The scan shift simulation ran on the open simulator although the

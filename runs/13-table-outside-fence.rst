@@ -27,9 +27,9 @@ Edge usage
 ``make edge-usage`` routes the saved global-route database again in the
 viewer with the flow's layer adjustments and reads the routing heat map of
 each layer. It gives the worst usage, in percent of a gcell's capacity, over
-the gcell rows within 7.5 um of the fence's south edge, and the same over
-the span of run 12's hot spot (x = 770 to 864 um) whether or not the fence
-still reaches it.
+the gcell rows within 7.5 um of the south edge of the fence's band box
+(x = 342.80 to 607.21 um in run 13), and the same over the span of run 12's
+hot spot (x = 770 to 864 um) whether or not the fence still reaches it.
 
 ========  =================  =================  ===================  ===================
 Layer     edge, run 12       edge, run 13       x = 770-864, run 12  x = 770-864, run 13
@@ -43,10 +43,15 @@ Metal5    100%, 3 gcells     58.8%, none        64.7%                58.8%
 Metal2 and Metal4 carry the vertical wires across the edge. Metal4, where
 the old hot spot ran out of tracks, now has one track in fifteen to spare
 at its worst gcell along the edge and a third of its capacity at the old
-hot spot. Metal2 stands at capacity along much of the band in both runs,
-since the cells' pins and rails take most of it. A first layout with the
-table outside and the strip kept gave the same Metal4 figure (93.3%), so
-the strip no longer buys anything.
+hot spot. Metal2 and Metal3 reach 100% of capacity along the edge on the
+run 13 layout, which is also the release layout. Metal2 does so on 33
+gcells, the first at x = 338.4 um, and Metal3 on 11, the first at
+x = 388.8 um. This is full usage, not overflow, since no gcell went above
+100% and global route counted no congested gcell. Metal2 stands at
+capacity along much of the band in both runs, since the cells' pins and
+rails take most of it. A first layout with the table outside and the strip
+kept gave the same Metal4 figure (93.3%), so the strip no longer buys
+anything.
 
 Figures
 -------

@@ -81,7 +81,7 @@ rules bench                 22 of 22 runs, 197 s
 random-start resets         32 of 32 runs (seeds 1 to 8)
 chip-level load of views    22 of 22 checks
 pin tables                  integration notes equal the final DEF (129 pins, 2 nets)
-fabric fence edge           Metal4 at 93.3% of capacity at worst, 66.7% at x = 770-864 um
+fabric fence edge           Metal2 and Metal3 at 100% of capacity on the south edge (below)
 ==========================  =======================================================================
 
 The chip-level load timed all 123 data ports against the interface note's
@@ -90,6 +90,26 @@ budgets on each Liberty model with no negative slack (worst +0.341,
 ``scan_in[0]``). The models lay within 30.6 ps of flat timing with the same
 SDC. They do not carry the 9.3 ns bound on ``rst_n`` and ``fab_rst_n``,
 which the check prints and does not judge.
+
+The fabric fence edge report judges nothing in the release build. From the
+run's own heat maps it gave these figures along the fence's south edge
+(the band box, y = 1,174.92 um, x = 342.80 to 607.21 um) and at run 12's
+hot span (x = 770 to 864 um):
+
+========  ==========  =========  ==============  ==============
+Layer     edge worst  at x (um)  gcells at 100%  hot span worst
+========  ==========  =========  ==============  ==============
+Metal2    100.0%      338.4      33              100.0%
+Metal3    100.0%      388.8      11              100.0%
+Metal4    93.3%       403.2      0               66.7%
+Metal5    58.8%       604.8      0               58.8%
+========  ==========  =========  ==============  ==============
+
+Metal2 and Metal3 reached 100% of their capacity on the release layout, on
+33 and 11 gcells of the edge. This is full usage, not overflow. No gcell of
+any layer went above 100%, and global route counted no congested gcell
+(``congested_gcells 0``). Metal4, where the old hot spot ran out of tracks,
+kept one track in fifteen at its worst gcell.
 
 What was not checked
 --------------------
