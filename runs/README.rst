@@ -84,7 +84,10 @@ Records:
 - ``handoff-views.rst``, the hand-off views of the run 12 layout and their
   first load as the chip would read them,
 - Bench in the team's simulator, the eleven runs of ``make bench-sim`` on
-  the release RTL, against the same runs in Verilator.
+  the release RTL, against the same runs in Verilator,
+- Fence edge check on every side, the fabric fence's outline measured side
+  by side and layer by layer on the release and compact layouts at global
+  route, and the check stopping on a damaged heat map.
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
