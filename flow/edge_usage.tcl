@@ -1,11 +1,11 @@
-# The viewer stays open after a failed command, so every step runs under catch and the script always
-# ends with an exit code of its own.
 proc box_microns {box} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   return [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
     [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
 }
 
+# The viewer stays open after a failed command, so every step runs under catch and the script always
+# ends with an exit code of its own.
 proc edge_usage {} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
