@@ -25,6 +25,8 @@ override PIN_LAYERS_VERTICAL   = Metal2 Metal4
 override STAGING_CHANNEL       = 120
 # The way north along the west edge, beside the staging memory, is 106 um wide.
 override STAGING_OFFSET        = 60
+# No cell within 12 um outside the fabric fence, so that the wires across its sides find free tracks.
+override FENCE_CHANNEL         = 12
 
 # FEED POINTS AND SIGN-OFF
 override FEEDS_FILE     = signoff/hstx_compact.feeds.toml

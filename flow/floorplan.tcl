@@ -224,6 +224,22 @@ if {$plan eq "compact"} {
 fence fabric_fence [list $corner_box $band_box] $fabric_insts
 puts [format "fabric unit: %.0f um2 of cells in %.0f um2 of fence" $fabric_area [expr {$corner_area + $band_width * $band_depth}]]
 
+# A placement blockage outside each side of the fence that faces other cells leaves a channel for the
+# wires that cross it, since the cells beside the sides of the compact fence filled Metal2 and Metal3
+# along them at global route.
+if {$::env(FENCE_CHANNEL) > 0} {
+  set channel $::env(FENCE_CHANNEL)
+  lassign $band_box bx0 by0 bx1 by1
+  lassign $corner_box cx0 cy0 cx1 cy1
+  set channels [list [list $bx0 [expr {$by0 - $channel}] [expr {$bx1 + $channel}] $by0] \
+                     [list $bx1 $by0 [expr {$bx1 + $channel}] $by1] \
+                     [list [expr {$cx0 - $channel}] $cy0 $cx0 [expr {$cy0 + 2 * $halo + $::env(DOUT_DEPTH)}]]]
+  foreach box $channels {
+    odb::dbBlockage_create $block {*}[lmap value $box { dbu $value }]
+  }
+  puts "fabric fence channels: [llength $channels] of $channel um"
+}
+
 if {$plan eq "compact"} {
   set sequencer_box [list $core_lx $core_ly [expr {$strip_x0 - $halo}] [expr {$band_y0 + $halo + $::env(DOUT_DEPTH)}]]
 } else {
