@@ -38,7 +38,7 @@ export SIGNOFF_MODE = func
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
 COMMON = flow/common.tcl flow/config.mk $(VARIANT_FILE) $(SDC_FILE) $(TOOL_FILES) Makefile
 
-.PHONY: all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final edge-usage signoff power-points pin-table pin-table-check ci units signoff-bench signoff-early clean FORCE
+.PHONY: power-share all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final edge-usage signoff power-points pin-table pin-table-check ci units signoff-bench signoff-early clean FORCE
 .SECONDARY:
 all: place
 
@@ -242,6 +242,15 @@ power-points:
 	  grep -q '^PASS  power' $(POWER_OUT)/$$point.log || { tail -n 20 $(POWER_OUT)/$$point.log; exit 1; }; \
 	done
 	python3 flow/power_points.py $(POWER_RUNS:%=$(POWER_OUT)/%/report.json)
+
+# POWER SHARES
+# What each operating point's standard-cell power is spent in: the clock tree from the pins to the
+# first-level gates and below them, the gates, flops, other logic and leakage.
+power-share:
+	@for point in $(POWER_RUNS); do \
+	  echo "power-share: $$point"; \
+	  python3 flow/power_share.py $(POWER_OUT)/$$point/power/instances.tsv $(FINAL_DIR)/$(DESIGN_TOP).v $(ROOT_GATES) || exit 1; \
+	done
 
 # PIN TABLES
 # The pin tables of the integration notes come from the final DEF and the constraints of mode func as the
