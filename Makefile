@@ -258,12 +258,13 @@ power-share:
 PIN_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def
 PIN_SDC ?= $(SIGNOFF_FULL_OUT)/timing/func/typ_1p20V_25C/effective.sdc
 PIN_DOC ?= doc/integration.rst
+PIN_TABLE_NAME ?=
 
 pin-table:
-	python3 flow/pin_table.py $(PIN_DEF) $(PIN_SDC) $(PIN_DOC)
+	python3 flow/pin_table.py $(PIN_DEF) $(PIN_SDC) $(PIN_DOC) $(if $(PIN_TABLE_NAME),--name $(PIN_TABLE_NAME))
 
 pin-table-check:
-	python3 flow/pin_table.py $(PIN_DEF) $(PIN_SDC) $(PIN_DOC) --check
+	python3 flow/pin_table.py $(PIN_DEF) $(PIN_SDC) $(PIN_DOC) --check $(if $(PIN_TABLE_NAME),--name $(PIN_TABLE_NAME))
 
 clean:
 	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(SUM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/final
