@@ -480,3 +480,93 @@ changed the plan before any layout run.
      - Corrected in the specification.
      - specification, Compact outline
      - passes
+
+Findings from reading release 1.0
+---------------------------------
+
+A reading of release 1.0's views, records and scripts found these. Each is
+fixed for the compact derivative, and release 1.0 keeps its own figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - Six block inputs stood at cumulative antenna ratios of 150 to 193 of
+       the 200 allowed inside the block (``scan_in[7]`` 193.0,
+       ``tm_frame`` 183.5, ``fab_data[47]`` 166.5 on the run 12 layout),
+       which leaves the chip's wire to them almost nothing.
+     - moderate
+     - The compact flow puts a diode beside every input pin
+       (``INPUT_DIODES``). ``make input-antennas`` reads every input's ratio
+       on the final layout and fails on one over 100 of 200 without a diode
+       at its pin.
+     - ``make input-antennas VARIANT=compact``, inside ``make signoff
+       VARIANT=compact``
+     - STATUS_D1
+   * - D2
+     - The simulator's own options (``--top``, ``--timescale``, the
+       file-list words) were written in the scan-shift script, the own
+       checks' make include and the bench's make include.
+     - minor
+     - Every such word moved to the tool include and a file-list helper in
+       ``tools/``, in a commit of its own. The simulator's command lines are
+       unchanged.
+     - ``make reset-x``, scan shift and ``make bench-sim`` before and after
+     - passes
+   * - D3
+     - The flow timed with the kit's cell Liberty 0.1.4 while sign-off
+       reads the platform's 0.1.3.
+     - moderate
+     - The compact layout stages read the platform's views, as sign-off
+       does. Synthesis keeps the kit's, so that the netlist is the
+       release's. ``make lib-compare`` times the final layout with each.
+     - ``make lib-compare VARIANT=compact`` (README, Cell libraries)
+     - passes
+   * - D4
+     - The Liberty views carried mode func only, so the chip could not time
+       its scan shift from them.
+     - moderate
+     - Shift-mode views at the slow and fast corners for the compact
+       derivative, each corner in a session of its own, committed with the
+       others and held to the built ones by sign-off.
+     - ``make handoff-check VARIANT=compact`` (shift models against flat
+       timing); sign-off rebuilt
+     - STATUS_D4
+   * - D5
+     - ``make bench-sim`` had never run.
+     - minor
+     - Run once on the RTL, all eleven runs in the team's simulator.
+     - ``runs/bench-sim.rst``: 11 of 11 pass
+     - passes
+   * - D6
+     - Idle power rose from 13.8% to 14.2% between runs 12 and 14, with
+       its two causes not measured apart.
+     - minor
+     - ``make power-share`` names what runs at idle and its share of the
+       idle power, on the compact layout.
+     - ``make power-share VARIANT=compact`` (runs 19 and 20)
+     - STATUS_D6
+   * - D7
+     - The fabric fence's edge record cited Metal4 only (93.3% at worst),
+       while Metal2 stood at 100% on 33 gcells and Metal3 on 11 along the
+       fence's south edge.
+     - minor
+     - Records give every layer. The edge check measures every side of the
+       fence on Metal2 to Metal5 and fails the compact build at 100%. A
+       12 um channel outside the compact fence's sides clears two of them.
+     - ``make edge-usage VARIANT=compact``; ``runs/fence-edges.rst``
+     - STATUS_D7
+   * - D8
+     - The README called the layout "filled", but the block has filler
+       cells and no metal fill.
+     - minor
+     - Worded as filler cells.
+     - README
+     - passes
