@@ -11,7 +11,7 @@ OWN_RESULTS ?= $(BUILD_ROOT)/flow/results
 OWN_REPORTS ?= $(BUILD_ROOT)/flow/reports
 OWN_THREADS ?= 2
 
-.PHONY: scan-shift reset-x reset-seeds own-counts
+.PHONY: scan-shift reset-x reset-seeds own-counts input-antennas
 
 # SCAN SHIFT
 # Each chain shifts a known pattern with both clocks at the shift period of the SDC.
@@ -90,3 +90,16 @@ own-counts:
 	  grep -m 5 -E '^\[ERROR|^Error' $(OWN_DIR)/own_counts.log; \
 	  echo "own-counts: FAIL (exit $$status), see $(OWN_DIR)/own_counts.log"; exit 1; \
 	fi
+
+# INPUT ANTENNAS
+# The cumulative antenna ratio of each input inside the block, which the chip's wire to the pin adds
+# to. An input over INPUT_ANTENNA_LIMIT needs a diode within INPUT_ANTENNA_REACH um of its pin. The
+# core lies 10 to 13 um inside the die edge, and the slot's diodes queue two rows deep.
+INPUT_ANTENNA_DEF   ?= $(BUILD_ROOT)/flow/final/$(DESIGN_TOP).def
+INPUT_ANTENNA_LIMIT ?= 100
+INPUT_ANTENNA_REACH ?= 30
+
+input-antennas:
+	@mkdir -p $(OWN_DIR)
+	python3 flow/input_antennas.py --def $(INPUT_ANTENNA_DEF) --tech-lef $(TECH_LEF) --cell-lefs $(SC_LEF) $(MACRO_LEFS) \
+	  --diode $(ANTENNA_DIODE) --limit $(INPUT_ANTENNA_LIMIT) --reach $(INPUT_ANTENNA_REACH) --out $(OWN_DIR)/input_antennas.txt
