@@ -26,7 +26,13 @@ override STAGING_CHANNEL       = 120
 # The way north along the west edge, beside the staging memory, is 106 um wide.
 override STAGING_OFFSET        = 60
 
+# ANTENNAS
+# In the slot and the southwest corner the fences keep the first gate of most inputs about 400 um
+# from its pin, so every input gets a diode beside its pin.
+override INPUT_DIODES = 1
+
 # FEED POINTS AND SIGN-OFF
 override FEEDS_FILE     = signoff/hstx_compact.feeds.toml
 override SIGNOFF_CONFIG = signoff/hstx_compact.toml
 override VIEWS_DIR      = views/compact
+override SIGNOFF_OWN_CHECKS = input-antennas

@@ -33,6 +33,46 @@ foreach inst [$block getInsts] {
   }
 }
 puts "memory input diodes: $diodes"
+
+# INPUT PIN DIODES
+# Where INPUT_DIODES is set, each input port gets a diode in the core beside its pin, so that the chip's
+# wire to the pin is protected however far the block's first gate lies. A pin near a fence would have
+# its diode legalized outside it, far away, so a diode within two halos of a fence is put in the fence
+# and joins its group.
+if {$::env(INPUT_DIODES)} {
+  set core [$block getCoreArea]
+  set diode_width [$diode_master getWidth]
+  set diode_height [$diode_master getHeight]
+  set input_diodes 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - $diode_width) / 2, [$core xMin]), [$core xMax] - $diode_width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax] - $diode_height) / 2, [$core yMin]), [$core yMax] - $diode_height)}]
+    set nearest [dbu [expr {2 * $::env(MACRO_HALO)}]]
+    set fence ""
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        set fence_x [expr {min(max($x, [$box xMin]), [$box xMax] - $diode_width)}]
+        set fence_y [expr {min(max($y, [$box yMin]), [$box yMax] - $diode_height)}]
+        set distance [expr {abs($fence_x - $x) + abs($fence_y - $y)}]
+        if {$distance <= $nearest} {
+          set nearest $distance
+          set fence [list $region $fence_x $fence_y]
+        }
+      }
+    }
+    set diode [odb::dbInst_create $block $diode_master "input_diode_[incr input_diodes]"]
+    if {$fence ne ""} {
+      lassign $fence region x y
+      [$block findGroup [$region getName]] addInst $diode
+    }
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$bterm getNet]
+  }
+  puts "input pin diodes: $input_diodes"
+}
 global_connect
 detailed_placement
 

@@ -36,6 +36,8 @@ LAYER_ADJUSTMENTS    = Metal2 0.2 Metal3 0.2 Metal4 0.15 Metal5 0.2
 GRT_SETUP_LIMIT      = -0.3
 ANTENNA_DIODE        = sg13g2_antennanp
 ANTENNA_MARGIN       = 10
+# 1 puts a diode beside every input pin at global route, 0 leaves the pins as the release has them.
+INPUT_DIODES         = 0
 
 # DETAILED ROUTING AND FILL
 ROUTE_END_ITERATION = 64
