@@ -201,6 +201,8 @@ ci:
 SIGNOFF_FULL_OUT ?= $(SIGNOFF_OUT)/hstx
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS     ?=
+# Own checks that a variant adds after the release's.
+SIGNOFF_OWN_CHECKS =
 
 signoff: gds
 	@mkdir -p $(dir $(SIGNOFF_FULL_OUT))
@@ -218,6 +220,7 @@ signoff: gds
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory pin-table-check || status=1; \
 	$(MAKE) --no-print-directory edge-usage || status=1; \
+	$(foreach check,$(SIGNOFF_OWN_CHECKS),$(MAKE) --no-print-directory $(check) || status=1;) \
 	exit $$status
 
 # POWER POINTS
