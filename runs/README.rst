@@ -83,6 +83,8 @@ Records:
   and after, and the stage on the real layout, where it changed nothing,
 - ``handoff-views.rst``, the hand-off views of the run 12 layout and their
   first load as the chip would read them,
+- Compact input antennas, the diodes beside the compact layout's input
+  pins and each input's antenna ratio inside the block, before and after,
 - Bench in the team's simulator, the eleven runs of ``make bench-sim`` on
   the release RTL, against the same runs in Verilator.
 
