@@ -28,7 +28,7 @@ export THREADS DESIGN_TOP SDC_FILE SIGNOFF_DIR SYNTH_DIR RESULTS_DIR REPORTS_DIR
 export TECH_LEF SC_LEF STD_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW RC_FILE TRACKS_FILE
 export SYNTH_DONT_USE SYNTH_EFFORT SYNTH_INCLUDES SYNTH_DEFINES
 export FLOORPLAN_PLAN PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA MACRO_HALO MACRO_GAP WINDOW_CHANNEL STAGING_CHANNEL STAGING_OFFSET ROW_MIN_WIDTH
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA MACRO_HALO MACRO_GAP WINDOW_CHANNEL STAGING_CHANNEL STAGING_OFFSET FENCE_CHANNEL ROW_MIN_WIDTH
 export FABRIC_DENSITY FABRIC_FENCE_FACTOR DOUT_DEPTH TTI_NORTH TTI_SOUTH STAGING WINDOW FABRIC_UNIT FABRIC_FREE SEQUENCER_UNIT ROOT_GATES
 export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export SCAN_CHAINS SCAN_CLOCKS PLACE_DENSITY FABRIC_PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -38,7 +38,7 @@ export SIGNOFF_MODE = func
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
 COMMON = flow/common.tcl flow/config.mk $(VARIANT_FILE) $(SDC_FILE) $(TOOL_FILES) Makefile
 
-.PHONY: all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final edge-usage signoff power-points pin-table pin-table-check ci units signoff-bench signoff-early clean FORCE
+.PHONY: power-share all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final edge-usage signoff power-points pin-table pin-table-check ci units signoff-bench signoff-early clean FORCE
 .SECONDARY:
 all: place
 
@@ -121,17 +121,20 @@ picture-final: $(BUILD_DIR)/final/hstx.def
 	@test -s $(PICTURE_DIR)/final/placed.png || { echo "picture: the routed picture is missing"; exit 1; }
 
 # FENCE EDGE
-# Global-route usage by layer along the fabric fence's south edge, from the viewer's heat maps, and at
-# the span where run 12 came closest to overflow.
+# Global-route usage by layer along every side of the fabric fence that has cells outside it, from the
+# viewer's heat maps. Where EDGE_LIMIT is set, a side that reaches it on any layer fails the target. The
+# release only reports, and its table of the band's south edge and of the span where run 12 came closest
+# to overflow (EDGE_HOT_SPAN) comes first.
 EDGE_DIR       = $(BUILD_DIR)/edge
+EDGE_LIMIT     =
 EDGE_HOT_SPAN  = 770 864
 edge-usage: $(RESULTS_DIR)/8_global_route.odb
 	@mkdir -p $(EDGE_DIR)
-	rm -f $(EDGE_DIR)/*.csv
+	rm -f $(EDGE_DIR)/*.csv $(EDGE_DIR)/geometry.txt
 	EDGE_DEF=$(RESULTS_DIR)/8_global_route.def EDGE_DIR=$(abspath $(EDGE_DIR)) \
 	  $(VIEW_RUN) flow/edge_usage.tcl > $(EDGE_DIR)/edge.log 2>&1 || (tail -20 $(EDGE_DIR)/edge.log; exit 1)
 	@grep '^edge: fabric' $(EDGE_DIR)/edge.log
-	python3 flow/edge_usage.py $(EDGE_DIR) $(EDGE_HOT_SPAN)
+	python3 flow/edge_usage.py $(EDGE_DIR) $(if $(EDGE_HOT_SPAN),--hot-span $(EDGE_HOT_SPAN)) $(if $(EDGE_LIMIT),--limit $(EDGE_LIMIT))
 
 $(SUM_DIR):
 	@mkdir -p $@
@@ -192,6 +195,11 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) feed-points-check
+	$(MAKE) place VARIANT=compact
+	$(MAKE) equiv VARIANT=compact
+	$(MAKE) signoff-early VARIANT=compact
+	$(MAKE) check-floorplan VARIANT=compact
+	$(MAKE) feed-points-check VARIANT=compact
 
 # SIGN-OFF
 # Rebuilds the layout to GDS through the ECO stage, builds the hand-off views, runs the sign-off command
@@ -237,6 +245,15 @@ power-points:
 	  grep -q '^PASS  power' $(POWER_OUT)/$$point.log || { tail -n 20 $(POWER_OUT)/$$point.log; exit 1; }; \
 	done
 	python3 flow/power_points.py $(POWER_RUNS:%=$(POWER_OUT)/%/report.json)
+
+# POWER SHARES
+# What each operating point's standard-cell power is spent in: the clock tree from the pins to the
+# first-level gates and below them, the gates, flops, other logic and leakage.
+power-share:
+	@for point in $(POWER_RUNS); do \
+	  echo "power-share: $$point"; \
+	  python3 flow/power_share.py $(POWER_OUT)/$$point/power/instances.tsv $(FINAL_DIR)/$(DESIGN_TOP).v $(ROOT_GATES) || exit 1; \
+	done
 
 # PIN TABLES
 # The pin tables of the integration notes come from the final DEF and the constraints of mode func as the

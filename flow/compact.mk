@@ -25,6 +25,8 @@ override PIN_LAYERS_VERTICAL   = Metal2 Metal4
 override STAGING_CHANNEL       = 120
 # The way north along the west edge, beside the staging memory, is 106 um wide.
 override STAGING_OFFSET        = 60
+# No cell within 12 um outside the fabric fence, so that the wires across its sides find free tracks.
+override FENCE_CHANNEL         = 12
 
 # ANTENNAS
 # In the slot and the southwest corner the fences keep the first gate of most inputs about 400 um
@@ -36,3 +38,13 @@ override FEEDS_FILE     = signoff/hstx_compact.feeds.toml
 override SIGNOFF_CONFIG = signoff/hstx_compact.toml
 override VIEWS_DIR      = views/compact
 override SIGNOFF_OWN_CHECKS = input-antennas
+
+# FENCE EDGE
+# No side of the fabric fence may reach full usage on any layer. The release's hot span lies elsewhere
+# in this outline, so its table is left out.
+override EDGE_LIMIT    = 100
+override EDGE_HOT_SPAN =
+
+# HAND-OFF VIEWS
+# The chip times its scan shift on the compact block from timing models of mode shift.
+override HANDOFF_SHIFT_CORNERS = slow fast
