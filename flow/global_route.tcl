@@ -34,11 +34,33 @@ foreach inst [$block getInsts] {
 }
 puts "memory input diodes: $diodes"
 
+global_connect
+detailed_placement
+
+# ROUTING RESOURCES
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+# Congestion is allowed here so that the overflow can be counted and reported before the stage stops.
+file delete $reports/8_congestion.rpt
+global_route -allow_congestion -congestion_report_file $reports/8_congestion.rpt
+
+# HOLD ON ROUTED WIRES
+# Wires along their routes add to the memories' clock pins and to the paths into them, so hold is
+# repaired again on the global route's parasitics and the moved cells are routed again.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+
 # INPUT PIN DIODES
 # Where INPUT_DIODES is set, each input port gets a diode in the core beside its pin, so that the chip's
 # wire to the pin is protected however far the block's first gate lies. A pin near a fence would have
 # its diode legalized outside it, far away, so a diode within two halos of a fence is put in the fence
-# and joins its group.
+# and joins its group. The diodes go in after the first route, which then stays as it was away from
+# the pins. Put in before it, they left two gcells by the west end of the staging memory's read
+# registers over capacity, where the route has none without them.
 if {$::env(INPUT_DIODES)} {
   set core [$block getCoreArea]
   set diode_width [$diode_master getWidth]
@@ -71,27 +93,10 @@ if {$::env(INPUT_DIODES)} {
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect [$bterm getNet]
   }
+  global_connect
   puts "input pin diodes: $input_diodes"
 }
-global_connect
-detailed_placement
 
-# ROUTING RESOURCES
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# GLOBAL ROUTE
-# Congestion is allowed here so that the overflow can be counted and reported before the stage stops.
-file delete $reports/8_congestion.rpt
-global_route -allow_congestion -congestion_report_file $reports/8_congestion.rpt
-
-# HOLD ON ROUTED WIRES
-# Wires along their routes add to the memories' clock pins and to the paths into them, so hold is
-# repaired again on the global route's parasitics and the moved cells are routed again.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion.rpt
 
