@@ -28,10 +28,16 @@ override STAGING_OFFSET        = 60
 # No cell within 12 um outside the fabric fence, so that the wires across its sides find free tracks.
 override FENCE_CHANNEL         = 12
 
+# ANTENNAS
+# In the slot and the southwest corner the fences keep the first gate of most inputs about 400 um
+# from its pin, so every input gets a diode beside its pin.
+override INPUT_DIODES = 1
+
 # FEED POINTS AND SIGN-OFF
 override FEEDS_FILE     = signoff/hstx_compact.feeds.toml
 override SIGNOFF_CONFIG = signoff/hstx_compact.toml
 override VIEWS_DIR      = views/compact
+override SIGNOFF_OWN_CHECKS = input-antennas
 
 # FENCE EDGE
 # No side of the fabric fence may reach full usage on any layer. The release's hot span lies elsewhere
