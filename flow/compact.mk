@@ -48,3 +48,6 @@ override EDGE_HOT_SPAN =
 # HAND-OFF VIEWS
 # The chip times its scan shift on the compact block from timing models of mode shift.
 override HANDOFF_SHIFT_CORNERS = slow fast
+
+# INTEGRATION NOTES
+override PIN_TABLE_NAME = compact
