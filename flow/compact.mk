@@ -27,6 +27,8 @@ override STAGING_CHANNEL       = 120
 override STAGING_OFFSET        = 60
 # No cell within 12 um outside the fabric fence, so that the wires across its sides find free tracks.
 override FENCE_CHANNEL         = 12
+# The fabric inputs' buffers stay in the fence, beside the slot's pins.
+override FENCED_PORT_BUFFERS   = fabric_fence
 
 # ANTENNAS
 # In the slot and the southwest corner the fences keep the first gate of most inputs about 400 um
