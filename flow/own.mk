@@ -94,7 +94,7 @@ own-counts:
 # INPUT ANTENNAS
 # The cumulative antenna ratio of each input inside the block, which the chip's wire to the pin adds
 # to. An input over INPUT_ANTENNA_LIMIT needs a diode within INPUT_ANTENNA_REACH um of its pin. The
-# core lies 10 to 13 um inside the die edge, and the slot's diodes fill its top five rows.
+# core lies 10 to 13 um inside the die edge, and the slot's diodes share its top rows with other cells.
 INPUT_ANTENNA_DEF   ?= $(BUILD_ROOT)/flow/final/$(DESIGN_TOP).def
 INPUT_ANTENNA_LIMIT ?= 100
 INPUT_ANTENNA_REACH ?= 30
