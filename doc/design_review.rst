@@ -443,8 +443,9 @@ changed the plan before any layout run.
      - The staging memory lies upright (R0) over u_tti0 with a 120 um
        channel between the two read-register strips, so the column opens
        north into the band and no strip's pin edge is covered.
-     - first compact placement and global route (run 15)
-     - open
+     - first compact placement and global route (run 15), and runs 16 to
+       21, whose global routes have no congested gcell
+     - passes
    * - K2
      - The compact configuration's feed points were the release's, up to
        x = 2,739 um and y = 1,700 um, outside the die.
@@ -452,8 +453,9 @@ changed the plan before any layout run.
      - ``make feed-points VARIANT=compact`` writes them from the compact
        grid (81 straps of each net, 648 VDD and 567 VSS points), and
        ``make feed-points-check VARIANT=compact`` holds the file to it.
-     - feed-point check in CI; sign-off ir of the compact layout
-     - open
+     - feed-point check in CI; sign-off ir of the compact layout (runs 18
+       and 21)
+     - passes
    * - K3
      - With the turned staging memory, 59 of its 128 data pins faced the
        fabric fence rather than selection and collection.
@@ -461,7 +463,7 @@ changed the plan before any layout run.
      - Follows from K1: the pins face south into the staging channel, and
        the fabric fence lies above the memory.
      - first compact placement (run 15)
-     - open
+     - passes
    * - K4
      - The plan compared all cells over all rows (54%) with release 1.0's
        cells outside the fences over rows outside the fences (37%). Like
@@ -470,8 +472,9 @@ changed the plan before any layout run.
      - minor
      - Figures corrected in the specification. Congestion is judged at
        placement and global route of each run.
-     - congestion map and global route of each compact run
-     - open
+     - congestion map and global route of each compact run (no congested
+       gcell from run 16 on); fence edges in row D7
+     - passes
    * - K5
      - Smaller figures were off: the strips leave 56.48 um free (not
        96), the sequencer column has 16,025 um2 of rows and held 4,668 um2
@@ -509,7 +512,7 @@ fixed for the compact derivative, and release 1.0 keeps its own figures.
        at its pin.
      - ``make input-antennas VARIANT=compact``, inside ``make signoff
        VARIANT=compact``
-     - STATUS_D1
+     - passes
    * - D2
      - The simulator's own options (``--top``, ``--timescale``, the
        file-list words) were written in the scan-shift script, the own
@@ -538,7 +541,7 @@ fixed for the compact derivative, and release 1.0 keeps its own figures.
        others and held to the built ones by sign-off.
      - ``make handoff-check VARIANT=compact`` (shift models against flat
        timing); sign-off rebuilt
-     - STATUS_D4
+     - passes
    * - D5
      - ``make bench-sim`` had never run.
      - minor
@@ -551,8 +554,8 @@ fixed for the compact derivative, and release 1.0 keeps its own figures.
      - minor
      - ``make power-share`` names what runs at idle and its share of the
        idle power, on the compact layout.
-     - ``make power-share VARIANT=compact`` (runs 19 and 20)
-     - STATUS_D6
+     - ``make power-share VARIANT=compact`` (runs 18 and 20)
+     - passes
    * - D7
      - The fabric fence's edge record cited Metal4 only (93.3% at worst),
        while Metal2 stood at 100% on 33 gcells and Metal3 on 11 along the
@@ -562,7 +565,7 @@ fixed for the compact derivative, and release 1.0 keeps its own figures.
        fence on Metal2 to Metal5 and fails the compact build at 100%. A
        12 um channel outside the compact fence's sides clears two of them.
      - ``make edge-usage VARIANT=compact``; ``runs/fence-edges.rst``
-     - STATUS_D7
+     - open: Metal2 and Metal3 stay at 100% on the compact fence's south and east sides
    * - D8
      - The README called the layout "filled", but the block has filler
        cells and no metal fill.

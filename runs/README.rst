@@ -90,6 +90,16 @@ Records:
 - Fence edge check on every side, the fabric fence's outline measured side
   by side and layer by layer on the release and compact layouts at global
   route, and the check stopping on a damaged heat map.
+- Runs 15 to 17: the compact floorplan, the west-edge congestion of the
+  first compact route, the staging memory moved east and the channel
+  outside the fabric fence,
+- Run 18: first whole sign-off of the compact outline,
+- Run 19 and its sequel: the compact input pins, with the diodes at every
+  input pin and the fabric inputs' buffers kept in the fence,
+- Run 20: the record run of the compact layout, with its views, power
+  shares and library comparison,
+- Run 21: the release run of release 1.1, and the default build against
+  run 14's layout.
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
