@@ -31,8 +31,8 @@ override FENCE_CHANNEL         = 12
 override FENCED_PORT_BUFFERS   = fabric_fence
 
 # ANTENNAS
-# In the slot and the southwest corner the fences keep the first gate of most inputs about 400 um
-# from its pin, so every input gets a diode beside its pin.
+# The scan, strobe and reset pins open into the sequencer's column and their first gates lie up to
+# 1.3 mm away, so every input gets a diode beside its pin.
 override INPUT_DIODES = 1
 
 # FEED POINTS AND SIGN-OFF
