@@ -556,10 +556,16 @@ u_win    2,220.96, 559.44    R90     band's east end, pins east
   meets both pin edges. Selection writes it from the channel's east end
   and from above, over its top on Metal5.
 - The fabric fence takes the slot's rows and a box under u_tti3, from the
-  west edge to the slot's east side (850.64 um) and 238 um deep, above the
-  staging memory. It is sized as before at 2.8 times the unit's
+  west edge to the slot's east side (850.64 um) and 239.28 um deep, above
+  the staging memory. It is sized as before at 2.8 times the unit's
   synthesized area less the next descriptor table (80,320 um2 in 224,896
-  um2).
+  um2). No cell stands within 12 um outside its south and east sides and
+  at the slot's foot (FENCE_CHANNEL), which leaves free tracks for the
+  wires that cross them.
+- The buffers of the fabric inputs belong to the fence and stand in the
+  slot's top rows beside their pins, and every input pin has an antenna
+  diode beside it, since the fences keep the first gates of the clock,
+  strobe, reset and scan inputs up to 1.3 mm from their pins.
 - The window memory stands turned at the band's east end with a 120 um
   channel to the east edge for the combiner and the sample pins.
 - Halos stay at 10 um, macro gaps at two halos, read-register strips at 30
