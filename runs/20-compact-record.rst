@@ -72,4 +72,25 @@ both.
 Sign-off
 --------
 
-SIGNOFF_LINES
+The whole run (DRC with the kit's extra rules, 2,410 s of its wall time)
+failed only its rebuilt check, since the views it holds to were committed
+after it, and wrote the same 21 figures as the two limited runs:
+
+.. code-block:: text
+
+   ERROR rebuilt      0 of 1 items passed, 0 s
+           error run: rebuilt.committed: there is no file views/compact/hstx.lef
+   PASS  slack        42 of 42 items passed, 218 s
+   PASS  lvs          12 of 12 items passed, 964 s
+   PASS  ir           2 of 2 items passed, 989 s
+           note: static, with ideal supplies: VDD at the 648 points of power.sources; VSS at the 567 points of power.sources
+   PASS  mutants      2 of 2 items passed, 1518 s
+   PASS  drc          3 of 3 items passed, 2410 s
+           note: density was not checked
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hstx-compact (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+
+Static drop was 0.561 mV (0.047%) on VDD and 0.518 mV (0.043%) on VSS at
+the workload's power. This is the only run of the final compact layout
+with the kit's extra DRC rules; release runs leave them out at this size.

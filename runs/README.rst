@@ -50,21 +50,22 @@ Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS    
        release bars)
 15     compact floorplan,      global      +0.858    0.000    +0.100 / 0         15          n/a    not kept       8f45071
        staging over u_tti0     route                          (fast)
-16     staging 60 um east      GDS         +0.743    0.000    +0.048 / 0         0           0      2,754,000,     8f45071
-                                                                  (fast)                            74%
+16     staging 60 um east      GDS         +0.743    0.000    +0.048 / 0         0           0      2,752,359,     8f45071
+                                                              (fast)                                74%
 17     channel outside the     global      +0.840    0.000    +0.100 / 0         0           n/a    not kept       8f45071
        fabric fence            route                          (fast)
-18     first whole compact     sign-off    +0.744    0.000    +0.048 / 0         0           0      2,752,358,     8f45071
-       sign-off (views and                                    (func, fast)                      74%
+18     first whole compact     sign-off    +0.744    0.000    +0.048 / 0         0           0      2,752,359,     8f45071
+       sign-off (views and                                    (func, fast)                          74%
        record missing)
 19     diodes at every input   sign-off    +0.339    0.000    +0.074 / 0         0           0      not kept       8f45071
        pin (stopped after                                     (fast)
        LVS)
-20     fabric input buffers    sign-off    +0.573    0.000    +0.061 / 0         0           @@DRC20@@  2,755,119,     8f45071
-       in the fence (record)                                  (func, fast)                      74%
-21     release run of          sign-off    @@S21@@    0.000    @@H21@@         0           @@DRC21@@  @@A21@@     8f45071
-       release 1.1                                            (func, fast)
-       (@@V21@@)
+20     fabric input buffers    sign-off    +0.573    0.000    +0.061 / 0         0           0      2,755,119,     8f45071
+       in the fence (record)                                  (func, fast)                          74%
+21     release run of          sign-off    +0.573    0.000    +0.061 / 0         0           0      2,755,119,     8f45071
+       release 1.1                                            (func, fast)                          74%
+       (SIGNOFF PASS,
+       release bars)
 =====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ==========
 
 The RTL commit names the text that was synthesized. The flow changes that
