@@ -35,21 +35,21 @@ it.
 Units
 -----
 
-=========  ===========================================================  =====
-instance   function                                                     cells
-=========  ===========================================================  =====
-u_in       fabric receiver, framing, asynchronous FIFO, parser,          6,000
+=========  ==============================================================  =====
+instance   function                                                        cells
+=========  ==============================================================  =====
+u_in       fabric receiver, framing, asynchronous FIFO, parser,            6,000
            next descriptor table, error flags, reset handshake
-u_sel      per-block set-up, second rate matching of the three streams,  7,000
+u_sel      per-block set-up, second rate matching of the three streams,    7,000
            packing of the selected bits, staging writes
-u_col      staging reads, bit collection, physical channel               5,000
+u_col      staging reads, bit collection, physical channel                 5,000
            segmentation, HS-DSCH interleaving, TTI-buffer writes
-u_rd       TTI-buffer reads, constellation rearrangement, QAM mapping,   4,000
+u_rd       TTI-buffer reads, constellation rearrangement, QAM mapping,     4,000
            window writes
-u_cmb      per-code gain, OVSF spreading, sum over codes, scrambling     8,000
+u_cmb      per-code gain, OVSF spreading, sum over codes, scrambling       8,000
            with jump-ahead, rounding, saturation, sample output
-u_seq      frame, TTI and chip counters, strobe checks, switch points    700
-=========  ===========================================================  =====
+u_seq      frame, TTI and chip counters, strobe checks, switch points      700
+=========  ==============================================================  =====
 
 The cell counts are the plan's estimates at eight lanes. The memory
 wrappers, clock gates and synchronizers come on top, at about 1,000 cells.
@@ -146,13 +146,13 @@ Selection (u_sel)
 Staging memory
 ~~~~~~~~~~~~~~
 
-=========  ========  =====  =================================
-region     words     bits   holds
-=========  ========  =====  =================================
-systematic 0-255     16,384 selected systematic bits
-parity 1   256-383   8,192  selected parity 1 bits
-parity 2   384-511   8,192  selected parity 2 bits
-=========  ========  =====  =================================
+==========  ========  ======  =================================
+region      words     bits    holds
+==========  ========  ======  =================================
+systematic  0-255     16,384  selected systematic bits
+parity 1    256-383   8,192   selected parity 1 bits
+parity 2    384-511   8,192   selected parity 2 bits
+==========  ========  ======  =================================
 
 Each region is a circular buffer with a write count kept by u_sel and a read
 count kept by u_col, both free-running 16-bit word counts from the start of

@@ -29,16 +29,16 @@ Power shares
 0.891 mW at idle (13.5%) and 1.672 mW for one carrier (25.4%). ``make
 power-share VARIANT=compact`` splits them:
 
-================================  ============  ============  ============
-group                             full load     idle          one carrier
-================================  ============  ============  ============
-clock tree, root to first gates   0.386 (5.9%)  0.386 (43.3%) 0.386 (23.1%)
-first-level clock gates (15)      0.044         0.029         0.034
-clock tree below them and the     1.413         0.038         0.303
+================================  ==============  ==============  ==============
+group                             full load       idle            one carrier
+================================  ==============  ==============  ==============
+clock tree, root to first gates   0.386 (5.9%)    0.386 (43.3%)   0.386 (23.1%)
+first-level clock gates (15)      0.044           0.029           0.034
+clock tree below them and the     1.413           0.038           0.303
 lower gates
-flops                             2.783         0.256 (28.7%) 0.544
-other logic                       1.954         0.182 (20.4%) 0.405
-================================  ============  ============  ============
+flops                             2.783           0.256 (28.7%)   0.544
+other logic                       1.954           0.182 (20.4%)   0.405
+================================  ==============  ==============  ==============
 
 Figures in mW, leakage included. What still runs at idle is the root tree
 from the clock pins to the first-level gates beside them, the same 0.386 mW

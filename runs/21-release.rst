@@ -85,22 +85,22 @@ release 1.0's commit.
 Before and after
 ----------------
 
-=====================================  ===================  ===================
-Figure                                 run 14 (release 1.0) run 21 (compact)
-=====================================  ===================  ===================
-die area (um2)                         4,770,470            3,814,298 (-20.04%)
-utilization (synthesized area)         53.06%               66.64%
-cells placed, sign-off (um2)           977,980              971,851
-setup WNS, func, slow (ns)             +0.861               +0.573
-hold WNS, func and shift, fast (ns)    +0.101, +0.101       +0.061, +0.077
-clk insertion / skew, slow (ns)        2.282 / 0.356        2.452 / 0.492
-fab_clk insertion / skew, slow (ns)    1.928 / 0.226        1.930 / 0.192
-standard cells, full load (mW)         6.332                6.578
-idle, one carrier of full load         14.2%, 25.8%         13.5%, 25.4%
-IR drop, VDD / VSS                     0.040% / 0.024%      0.047% / 0.043%
-wire length (m)                        3.434                3.501
-worst gcell usage, fence sides         100% (Metal2,        100% (Metal2 and
-                                       Metal3)              Metal3)
-congested gcells, global route         0                    0
-DRC violations                         0                    0
-=====================================  ===================  ===================
+=====================================  ======================  ======================
+Figure                                 run 14 (release 1.0)    run 21 (compact)
+=====================================  ======================  ======================
+die area (um2)                         4,770,470               3,814,298 (-20.04%)
+utilization (synthesized area)         53.06%                  66.64%
+cells placed, sign-off (um2)           977,980                 971,851
+setup WNS, func, slow (ns)             +0.861                  +0.573
+hold WNS, func and shift, fast (ns)    +0.101, +0.101          +0.061, +0.077
+clk insertion / skew, slow (ns)        2.282 / 0.356           2.452 / 0.492
+fab_clk insertion / skew, slow (ns)    1.928 / 0.226           1.930 / 0.192
+standard cells, full load (mW)         6.332                   6.578
+idle, one carrier of full load         14.2%, 25.8%            13.5%, 25.4%
+IR drop, VDD / VSS                     0.040% / 0.024%         0.047% / 0.043%
+wire length (m)                        3.434                   3.501
+worst gcell usage, fence sides         100% (Metal2,           100% (Metal2 and
+                                       Metal3)                 Metal3)
+congested gcells, global route         0                       0
+DRC violations                         0                       0
+=====================================  ======================  ======================
