@@ -121,11 +121,15 @@ picture-final: $(BUILD_DIR)/final/hstx.def
 	@test -s $(PICTURE_DIR)/final/placed.png || { echo "picture: the routed picture is missing"; exit 1; }
 
 # FENCE EDGE
-# Global-route usage by layer along every side of the fabric fence that has cells outside it, from the
-# viewer's heat maps. Where EDGE_LIMIT is set, a side that reaches it on any layer fails the target. The
-# release only reports, and its table of the band's south edge and of the span where run 12 came closest
-# to overflow (EDGE_HOT_SPAN) comes first.
+# Usage by layer along every side of the fabric fence that has cells outside it. The judged figures are
+# the flow's own global route, which the global route stage writes for every gcell (8_gcells) and which
+# detailed routing follows. The viewer's global router, run again on the saved DEF, assigns layers its
+# own way; its heat maps are reported beside them and judged by nothing. Where EDGE_LIMIT is set, a side
+# that reaches it on any layer in the flow's route fails the target. The release only reports, and its
+# table of the band's south edge and of the span where run 12 came closest to overflow (EDGE_HOT_SPAN)
+# comes first.
 EDGE_DIR       = $(BUILD_DIR)/edge
+EDGE_GCELLS    = $(REPORTS_DIR)/8_gcells
 EDGE_LIMIT     =
 EDGE_HOT_SPAN  = 770 864
 edge-usage: $(RESULTS_DIR)/8_global_route.odb
@@ -133,8 +137,10 @@ edge-usage: $(RESULTS_DIR)/8_global_route.odb
 	rm -f $(EDGE_DIR)/*.csv $(EDGE_DIR)/geometry.txt
 	EDGE_DEF=$(RESULTS_DIR)/8_global_route.def EDGE_DIR=$(abspath $(EDGE_DIR)) \
 	  $(VIEW_RUN) flow/edge_usage.tcl > $(EDGE_DIR)/edge.log 2>&1 || (tail -20 $(EDGE_DIR)/edge.log; exit 1)
-	@grep '^edge: fabric' $(EDGE_DIR)/edge.log
-	python3 flow/edge_usage.py $(EDGE_DIR) $(if $(EDGE_HOT_SPAN),--hot-span $(EDGE_HOT_SPAN)) $(if $(EDGE_LIMIT),--limit $(EDGE_LIMIT))
+	@echo "edge-usage: the viewer's own global route of the saved DEF, reported only"
+	python3 flow/edge_usage.py $(EDGE_DIR) $(if $(EDGE_HOT_SPAN),--hot-span $(EDGE_HOT_SPAN))
+	@echo "edge-usage: the flow's global route$(if $(EDGE_LIMIT), against the limit of $(EDGE_LIMIT)%)"
+	python3 flow/edge_usage.py $(EDGE_GCELLS) $(if $(EDGE_HOT_SPAN),--hot-span $(EDGE_HOT_SPAN)) $(if $(EDGE_LIMIT),--limit $(EDGE_LIMIT))
 
 $(SUM_DIR):
 	@mkdir -p $@

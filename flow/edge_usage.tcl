@@ -13,7 +13,9 @@ proc edge_usage {} {
   read_def $::env(EDGE_DEF)
   set block [ord::get_db_block]
 
-  # ROUTE AS THE FLOW DOES
+  # THE VIEWER'S OWN ROUTE
+  # The viewer's global router, with the flow's layers and adjustments, routes the saved DEF again. It
+  # assigns layers its own way, so its figures are reported beside the flow's route and judged by nothing.
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
