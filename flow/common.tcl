@@ -49,6 +49,146 @@ proc fenced_insts {unit excluded free} {
   return $found
 }
 
+# NEW CELLS IN FENCES
+# Repair and the tree builder create cells that join no group, and legalization keeps a cell without a
+# group out of every fence. On the compact floorplan the fabric fence's cells of that kind therefore
+# piled up in the first free rows past its channel: 322 cells in 7.6 um of rows south of it (97% of the
+# rows' area), among them the buffers of 232 clock nets whose sinks all lay inside. Two procedures keep
+# such cells with the fences named in FENCE_KEEP, either every new cell (FENCE_KEEP_CELLS = all) or only
+# the clock tree's buffers (clock). Both do nothing where FENCE_KEEP is empty.
+
+proc kept_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach name $::env(FENCE_KEEP) {
+    set region [$block findRegion $name]
+    set group [$block findGroup $name]
+    if {$region eq "NULL" || $group eq "NULL"} { error "FENCE_KEEP names $name, which is no fence" }
+    lappend fences $group [$region getBoundaries]
+  }
+  return $fences
+}
+
+proc in_boxes {boxes x y} {
+  foreach box $boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+# A movable cell without a group whose centre a tool put inside a kept fence joins that fence's group,
+# before each legalization.
+proc join_fences {} {
+  if {$::env(FENCE_KEEP) eq ""} return
+  set fences [kept_fences]
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {$::env(FENCE_KEEP_CELLS) eq "clock" && ![drives_clock $inst]} continue
+    lassign [inst_centre $inst] x y
+    foreach {group boxes} $fences {
+      if {[in_boxes $boxes $x $y]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "new cells joined to kept fences: $joined"
+}
+
+# The tree builder and timing repair legalize their own cells, so theirs are already outside. A buffer,
+# inverter, delay or tie cell without a group that stands within FENCE_REACH um of a kept fence, has no
+# block port on its input and drives only cells of that fence moves in: it joins the group and goes to
+# its loads' centre, held a cell's size inside the fence's nearest box. Its one input wire then crosses
+# the side in place of its output's. Passes repeat until none moves, so the tree's upper levels follow
+# their leaves. Legalization comes after.
+proc pull_into_fences {} {
+  if {$::env(FENCE_KEEP) eq ""} return
+  set block [ord::get_db_block]
+  set fences [kept_fences]
+  set reach [dbu $::env(FENCE_REACH)]
+  set pulled 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set inputs {}
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+      }
+      if {[llength $inputs] > 1 || [llength $outputs] != 1} continue
+      if {[llength $inputs] == 1} {
+        set in_net [[lindex $inputs 0] getNet]
+        if {$in_net eq "NULL" || [llength [$in_net getBTerms]]} continue
+      }
+      set net [[lindex $outputs 0] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      if {$::env(FENCE_KEEP_CELLS) eq "clock" && [$net getSigType] ne "CLOCK"} continue
+      # Every load in one kept fence.
+      set load_group ""
+      set loads 0
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} continue
+        set group [[$iterm getInst] getGroup]
+        if {$group eq "NULL" || ($load_group ne "" && $group ne $load_group)} { set load_group NONE; break }
+        set load_group $group
+        lassign [inst_centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+      if {$loads == 0 || $load_group eq "NONE" || ![dict exists $fences $load_group]} continue
+      set boxes [dict get $fences $load_group]
+      # Near the fence: the distance from the cell's centre to the nearest box.
+      lassign [inst_centre $inst] x y
+      set nearest ""
+      set nearest_distance ""
+      foreach box $boxes {
+        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        set distance [expr {$dx + $dy}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $box
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest_distance > $reach} continue
+      set width [$master getWidth]
+      set height [$master getHeight]
+      set target_x [expr {$sum_x / $loads - $width / 2}]
+      set target_y [expr {$sum_y / $loads - $height / 2}]
+      set target_x [expr {min(max($target_x, [$nearest xMin] + $width), [$nearest xMax] - 2 * $width)}]
+      set target_y [expr {min(max($target_y, [$nearest yMin] + $height), [$nearest yMax] - 2 * $height)}]
+      $load_group addInst $inst
+      $inst setLocation $target_x $target_y
+      incr moved
+    }
+    incr pulled $moved
+    if {$moved == 0} break
+  }
+  puts "cells pulled into kept fences: $pulled"
+}
+
 proc read_libraries {} {
   read_liberty $::env(STD_LIB_SLOW)
   foreach lib $::env(MACRO_LIBS_SLOW) { read_liberty $lib }

@@ -29,6 +29,16 @@ override STAGING_OFFSET        = 60
 override FENCE_CHANNEL         = 12
 # The fabric inputs' buffers stay in the fence, beside the slot's pins.
 override FENCED_PORT_BUFFERS   = fabric_fence
+# The fabric clock tree's buffers stay in the fence with their sinks. Kept out, 232 of them stood in
+# the rows past the channel and each one's clock net crossed the side. Keeping every new cell in the
+# fence crowded its edge rows instead and left more gcells full along its sides.
+override FENCE_KEEP            = fabric_fence
+override FENCE_KEEP_CELLS      = clock
+# The 40 um of rows beyond the channel along the south and east sides take 45% in global placement, so
+# that the cells that connect across a side leave tracks for the wires that cross it.
+override FENCE_EDGE_DENSITY    = 0.45
+override FENCE_EDGE_DEPTH      = 40
+override FENCE_EDGE_INSIDE     = 0
 
 # ANTENNAS
 # The scan, strobe and reset pins open into the sequencer's column and their first gates lie up to
@@ -42,8 +52,8 @@ override VIEWS_DIR      = views/compact
 override SIGNOFF_OWN_CHECKS = input-antennas
 
 # FENCE EDGE
-# No side of the fabric fence may reach full usage on any layer. The release's hot span lies elsewhere
-# in this outline, so its table is left out.
+# No side of the fabric fence may reach full usage on any layer in the flow's global route. The release's
+# hot span lies elsewhere in this outline, so its table is left out.
 override EDGE_LIMIT    = 100
 override EDGE_HOT_SPAN =
 

@@ -55,6 +55,20 @@ STAGING_CHANNEL     = 0
 STAGING_OFFSET      = 0
 FENCE_CHANNEL       = 0
 FENCED_PORT_BUFFERS =
+# Fences whose new cells from repair and the tree builder stay in them (common.tcl: join_fences,
+# pull_into_fences): all of them or only the clock tree's buffers, and how far outside a fence a cell
+# that drives only its cells may stand and still be drawn in (um).
+FENCE_KEEP          =
+FENCE_KEEP_CELLS    = all
+FENCE_REACH         = 40
+# Where the compact plan puts the fabric fence's band box: west of the slot under the first north memory,
+# east of it under the second, or a column west of the slot down to the staging memory.
+FABRIC_FENCE_SHAPE  = west
+# Global placement density along the fabric fence's south and east sides (0 leaves them to PLACE_DENSITY),
+# the depth of those rows (um), and 1 to hold the rows inside the fence as well (global_place.tcl).
+FENCE_EDGE_DENSITY  = 0
+FENCE_EDGE_DEPTH    = 40
+FENCE_EDGE_INSIDE   = 0
 ROW_MIN_WIDTH       = 14
 PIN_LAYERS_HORIZONTAL = Metal3
 PIN_LAYERS_VERTICAL   = Metal2

@@ -46,6 +46,8 @@ if {$::env(FENCED_PORT_BUFFERS) ne ""} {
   }
   puts "port buffers joined to $::env(FENCED_PORT_BUFFERS): $joined"
 }
+join_fences
+pull_into_fences
 detailed_placement
 
 # CLOCK GATES
@@ -60,6 +62,7 @@ set_dont_touch $gates
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
 report_cts -out_file $::env(REPORTS_DIR)/7_cts_tree.rpt
+pull_into_fences
 
 # BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so that port delays count from the mean arrival.
@@ -73,6 +76,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+join_fences
+pull_into_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/7_check_placement.rpt

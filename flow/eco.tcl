@@ -342,6 +342,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  join_fences
+  pull_into_fences
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 

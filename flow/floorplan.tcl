@@ -208,10 +208,27 @@ if {$plan eq "compact"} {
   # east side and as deep as the area asks.
   set corner_box [list [expr {$slot_x0 + $halo}] $fabric_y1 [expr {$slot_x1 - $halo}] $core_uy]
   set corner_area [expr {([lindex $corner_box 2] - [lindex $corner_box 0]) * ([lindex $corner_box 3] - [lindex $corner_box 1])}]
-  set band_x0 $core_lx
-  set band_x1 [lindex $corner_box 2]
-  set band_width [expr {$band_x1 - $band_x0}]
-  set band_depth [expr {($fence_area - $corner_area) / $band_width}]
+  switch $::env(FABRIC_FENCE_SHAPE) {
+    west {
+      set band_x0 $core_lx
+      set band_x1 [lindex $corner_box 2]
+      set band_width [expr {$band_x1 - $band_x0}]
+      set band_depth [expr {($fence_area - $corner_area) / $band_width}]
+    }
+    east {
+      set band_x0 [lindex $corner_box 0]
+      set band_width [expr {[lindex $corner_box 2] - $core_lx}]
+      set band_x1 [expr {$band_x0 + $band_width}]
+      set band_depth [expr {($fence_area - $corner_area) / $band_width}]
+    }
+    column {
+      set band_x1 [lindex $corner_box 2]
+      set band_depth [expr {$fabric_y1 - ($staging_y + $staging_height + $halo + $::env(FENCE_CHANNEL))}]
+      set band_width [expr {($fence_area - $corner_area) / $band_depth}]
+      set band_x0 [expr {$band_x1 - $band_width}]
+    }
+    default { error "FABRIC_FENCE_SHAPE $::env(FABRIC_FENCE_SHAPE) is none of west, east, column" }
+  }
   set band_box [list $band_x0 [expr {$fabric_y1 - $band_depth}] $band_x1 $fabric_y1]
 } else {
   set fabric_y0 [expr {$staging_y + $staging_height + 2 * $halo}]
@@ -234,6 +251,10 @@ if {$::env(FENCE_CHANNEL) > 0} {
   set channels [list [list $bx0 [expr {$by0 - $channel}] [expr {$bx1 + $channel}] $by0] \
                      [list $bx1 $by0 [expr {$bx1 + $channel}] $by1] \
                      [list [expr {$cx0 - $channel}] $cy0 $cx0 [expr {$cy0 + 2 * $halo + $::env(DOUT_DEPTH)}]]]
+  if {$bx0 > $core_lx + 1} {
+    lset channels 0 0 [expr {$bx0 - $channel}]
+    lappend channels [list [expr {$bx0 - $channel}] $by0 $bx0 $by1]
+  }
   foreach box $channels {
     odb::dbBlockage_create $block {*}[lmap value $box { dbu $value }]
   }

@@ -35,6 +35,8 @@ foreach inst [$block getInsts] {
 puts "memory input diodes: $diodes"
 
 global_connect
+join_fences
+pull_into_fences
 detailed_placement
 
 # ROUTING RESOURCES
@@ -97,6 +99,8 @@ if {$::env(INPUT_DIODES)} {
   puts "input pin diodes: $input_diodes"
 }
 
+join_fences
+pull_into_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion.rpt
 

@@ -12,12 +12,16 @@ if {[llength $gates]} { set_dont_touch $gates }
 # Slew, capacitance and fanout repair also builds the buffer tree of scan_en.
 estimate_parasitics -placement
 repair_design
+join_fences
+pull_into_fences
 detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_design
+join_fences
+pull_into_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/6_check_placement.rpt
