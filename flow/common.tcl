@@ -49,13 +49,35 @@ proc fenced_insts {unit excluded free} {
   return $found
 }
 
+# An input's port buffer joins the fence FENCED_PORT_BUFFERS and stands beside its pin, where the pin lies
+# within two halos and 20 um of one of the fence's boxes. Returns 1 if it joined.
+proc fence_port_buffer {bterm buffer} {
+  set block [ord::get_db_block]
+  set region [$block findRegion $::env(FENCED_PORT_BUFFERS)]
+  set group [$block findGroup $::env(FENCED_PORT_BUFFERS)]
+  set reach [dbu [expr {2 * $::env(MACRO_HALO)}]]
+  set pin [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  foreach box [$region getBoundaries] {
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$box xMin]), [$box xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$box yMin]), [$box yMax] - $height)}]
+    if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) > $reach + [dbu 20]} continue
+    $group addInst $buffer
+    $buffer setLocation $x $y
+    return 1
+  }
+  return 0
+}
+
 # NEW CELLS IN FENCES
 # Repair and the tree builder create cells that join no group, and legalization keeps a cell without a
 # group out of every fence. On the compact floorplan the fabric fence's cells of that kind therefore
 # piled up in the first free rows past its channel: 322 cells in 7.6 um of rows south of it (97% of the
-# rows' area), among them the buffers of 232 clock nets whose sinks all lay inside. Two procedures keep
-# such cells with the fences named in FENCE_KEEP, either every new cell (FENCE_KEEP_CELLS = all) or only
-# the clock tree's buffers (clock). Both do nothing where FENCE_KEEP is empty.
+# rows' area), and 232 clock nets crossed its sides from a buffer outside to sinks inside. Two
+# procedures keep such cells with the fences named in FENCE_KEEP, either every new cell
+# (FENCE_KEEP_CELLS = all) or only the clock tree's buffers (clock). Both do nothing where FENCE_KEEP
+# is empty.
 
 proc kept_fences {} {
   set block [ord::get_db_block]

@@ -40,6 +40,13 @@ override FENCE_EDGE_DENSITY    = 0.45
 override FENCE_EDGE_DEPTH      = 40
 override FENCE_EDGE_INSIDE     = 0
 
+# ECO
+# The last stage also repairs the slew and load of the test controls' nets, which both modes hold
+# constant and sign-off's electrical check still measures, and puts back a port buffer that repair took
+# out.
+override FREE_TEST_CONTROLS = 1
+override ECO_PORT_BUFFERS   = 1
+
 # ANTENNAS
 # The scan, strobe and reset pins open into the sequencer's column and their first gates lie up to
 # 1.3 mm away, so every input gets a diode beside its pin.

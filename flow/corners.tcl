@@ -56,3 +56,25 @@ proc write_worst_paths {prefix} {
   }
   close $hold
 }
+
+# TEST CONTROLS
+# Both modes hold scan_en and scan_mode constant (the constraints' test controls: 0 in func, 1 in shift),
+# so the timer gives their nets no transition and repair never sees their slew or load. Sign-off's
+# electrical check measures them all the same: on the compact layout of run 22 a synthesis buffer drove
+# seven clock gates' SCE pins over 2,100 um at 2.85 ns against the limit of 2.51. The body runs with the
+# controls free in both modes, which are held again afterwards.
+proc with_test_controls_free {body} {
+  set ports [get_ports $::env(CONSTANT_PORTS)]
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis $ports
+  }
+  set_mode func
+  set code [catch {uplevel 1 $body} result options]
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value $ports
+  }
+  set_mode func
+  return -options $options $result
+}

@@ -19,30 +19,15 @@ foreach port $::env(CONSTANT_PORTS) {
 # inputs whose pins open into a fence (FENCED_PORT_BUFFERS) therefore join that group and start beside
 # their pins, since outside it they landed up to 660 um from their pins.
 if {$::env(FENCED_PORT_BUFFERS) ne ""} {
-  set block [ord::get_db_block]
-  set region [$block findRegion $::env(FENCED_PORT_BUFFERS)]
-  set group [$block findGroup $::env(FENCED_PORT_BUFFERS)]
-  set reach [dbu [expr {2 * $::env(MACRO_HALO)}]]
   set joined 0
-  foreach bterm [$block getBTerms] {
+  foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-    set pin [$bterm getBBox]
     set buffer ""
     foreach iterm [[$bterm getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq $::env(PORT_BUFFER)} { set buffer [$iterm getInst] }
     }
     if {$buffer eq ""} continue
-    set width [[$buffer getMaster] getWidth]
-    set height [[$buffer getMaster] getHeight]
-    foreach box [$region getBoundaries] {
-      set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$box xMin]), [$box xMax] - $width)}]
-      set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$box yMin]), [$box yMax] - $height)}]
-      if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) > $reach + [dbu 20]} continue
-      $group addInst $buffer
-      $buffer setLocation $x $y
-      incr joined
-      break
-    }
+    incr joined [fence_port_buffer $bterm $buffer]
   }
   puts "port buffers joined to $::env(FENCED_PORT_BUFFERS): $joined"
 }

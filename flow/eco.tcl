@@ -99,13 +99,45 @@ proc limit_misses {scene} {
   return $counts
 }
 
-# Every scene's counts are printed and added to the summary. The limit counts of all scenes together
-# must agree with the timer's own totals.
-proc report_misses {label} {
-  set all [dict create]
+# The limit counts of every scene, which together must agree with the timer's own totals. Where
+# FREE_TEST_CONTROLS is 1 they are taken with the test controls free, as sign-off measures them.
+proc scene_limit_misses {} {
+  set counts [dict create]
   set limits 0
   foreach scene [lmap scene [sta::scenes] { $scene name }] {
     set misses [limit_misses $scene]
+    dict set counts $scene $misses
+    incr limits [expr {[dict get $misses slew] + [dict get $misses capacitance] + [dict get $misses fanout]}]
+  }
+  set total [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  if {($total > 0) != ($limits > 0)} {
+    error "eco: the timer counts $total limit misses and the scene reports $limits"
+  }
+  return $counts
+}
+
+proc all_limit_misses {} {
+  if {$::env(FREE_TEST_CONTROLS)} {
+    with_test_controls_free { set counts [scene_limit_misses] }
+    return $counts
+  }
+  return [scene_limit_misses]
+}
+
+proc repair_limits {} {
+  if {$::env(FREE_TEST_CONTROLS)} {
+    with_test_controls_free { repair_design }
+  } else {
+    repair_design
+  }
+}
+
+# Every scene's counts are printed and added to the summary.
+proc report_misses {label} {
+  set all [dict create]
+  set limit_counts [all_limit_misses]
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    set misses [dict get $limit_counts $scene]
     foreach side {max min} {
       dict set misses ${side}_wns [worst_slack -$side -scene $scene]
       dict set misses ${side}_tns [total_negative_slack -$side -scene $scene]
@@ -118,11 +150,6 @@ proc report_misses {label} {
       [dict get $misses slew] [dict get $misses capacitance] [dict get $misses fanout]]
     puts "eco: $line"
     puts $::summary $line
-    incr limits [expr {[dict get $misses slew] + [dict get $misses capacitance] + [dict get $misses fanout]}]
-  }
-  set total [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-  if {($total > 0) != ($limits > 0)} {
-    error "eco: the timer counts $total limit misses and the scene reports $limits"
   }
   return $all
 }
@@ -212,6 +239,59 @@ proc repair_aside {side args} {
   set_mode func
 }
 
+# PORT BUFFERS
+# Every port that switches must meet a buffer. Setup repair before the tree can take a port buffer out
+# and leave the port on logic: on the compact layout of run 22 it left fab_data[7] on four flops. Where
+# ECO_PORT_BUFFERS is 1 such a port gets a new buffer in front of every load but its antenna diode,
+# beside its pin (in the pin's fence where FENCED_PORT_BUFFERS names one). Clock ports are left to the
+# tree.
+proc is_port_buffer_or_diode {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]
+                || $master eq $::env(ANTENNA_DIODE)}]
+}
+
+proc unbuffered_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      if {![is_port_buffer_or_diode [$iterm getInst]]} {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+proc buffer_bare_ports {} {
+  if {!$::env(ECO_PORT_BUFFERS)} return
+  foreach bterm [unbuffered_ports] {
+    set name [$bterm getName]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_DIODE)} continue
+      lappend loads [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+    }
+    set buffer_name [string map {[ _ ] _} ${name}]_eco_port
+    set inserted [insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $loads -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net]
+    set buffer [[ord::get_db_block] findInst [get_full_name $inserted]]
+    if {$buffer eq "NULL"} { error "eco: no buffer was put in front of port $name" }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set fenced [expr {$::env(FENCED_PORT_BUFFERS) ne "" && [fence_port_buffer $bterm $buffer]}]
+    puts "eco: port $name meets logic; buffer [$buffer getName] put in front of [llength $loads] loads[expr {$fenced ? " in $::env(FENCED_PORT_BUFFERS)" : ""}]"
+  }
+}
+
+proc ports_miss {} {
+  return [expr {$::env(ECO_PORT_BUFFERS) && [llength [unbuffered_ports]] > 0}]
+}
+
 set summary [open $reports/11_summary.rpt w]
 set failing [open $reports/11_failing.rpt w]
 if {[llength [read_corner_parasitics [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]]]} {
@@ -229,7 +309,8 @@ proc write_outputs {} {
 
 # NOTHING TO CHANGE
 # The routed database is copied as it is, so that the final layout is the one that sign-off extracted.
-if {![any_miss $misses setup] && ![any_miss $misses hold] && ![any_miss $misses limits]} {
+puts "eco: [llength [unbuffered_ports]] ports meet logic with no buffer between"
+if {![any_miss $misses setup] && ![any_miss $misses hold] && ![any_miss $misses limits] && ![ports_miss]} {
   puts "eco: no setup, hold, slew, capacitance or fanout miss in any scene, the routed layout passes unchanged"
   puts $summary "changed 0"
   close $summary
@@ -329,7 +410,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set round_states [cell_states]
   set round_wires [wire_states]
   global_route -start_incremental
-  if {[any_miss $misses limits]} { repair_design }
+  buffer_bare_ports
+  if {[any_miss $misses limits]} { repair_limits }
   if {[any_miss $misses setup]} { repair_aside max -setup_margin $::env(ECO_SETUP_MARGIN) }
   if {[any_miss $misses hold]} { repair_aside min -hold_margin $::env(ECO_HOLD_MARGIN) }
 
@@ -400,7 +482,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set misses [report_misses round$round]
   set miss_below $::env(ECO_GUARD)
   puts "eco: round $round took [expr {[clock seconds] - $start}] s"
-  if {![any_miss $misses setup] && ![any_miss $misses hold] && ![any_miss $misses limits]} break
+  if {![any_miss $misses setup] && ![any_miss $misses hold] && ![any_miss $misses limits] && ![ports_miss]} break
 }
 close $failing
 
@@ -415,6 +497,7 @@ dict for {scene was} $before {
 if {[any_miss $misses setup] || [any_miss $misses hold] || [any_miss $misses limits]} {
   puts "eco: misses or slacks under $miss_below ns remain after the last round, see $reports/11_failing.rpt"
 }
+if {[ports_miss]} { puts "eco: ports still meet logic: [lmap bterm [unbuffered_ports] { $bterm getName }]" }
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -70,3 +70,7 @@ ECO_HOLD_MARGIN    = 0.03
 ECO_GUARD          = 0.015
 ECO_ROUNDS         = 3
 ECO_ANTENNA_ROUNDS = 3
+# 1 lets the stage's electrical check and repair see the test controls' nets, which both modes hold
+# constant (corners.tcl: with_test_controls_free), and puts a buffer in front of any port that meets logic.
+FREE_TEST_CONTROLS = 0
+ECO_PORT_BUFFERS   = 0
