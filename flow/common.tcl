@@ -49,25 +49,30 @@ proc fenced_insts {unit excluded free} {
   return $found
 }
 
-# An input's port buffer joins the fence FENCED_PORT_BUFFERS and stands beside its pin, where the pin lies
-# within two halos and 20 um of one of the fence's boxes. Returns 1 if it joined.
-proc fence_port_buffer {bterm buffer} {
-  set block [ord::get_db_block]
-  set region [$block findRegion $::env(FENCED_PORT_BUFFERS)]
-  set group [$block findGroup $::env(FENCED_PORT_BUFFERS)]
+# The spot beside an input's pin, inside the fence FENCED_PORT_BUFFERS, for a cell of the given size:
+# {x y} in database units, or empty where the pin lies farther than two halos and 20 um from the fence.
+proc fence_spot {bterm width height} {
+  if {$::env(FENCED_PORT_BUFFERS) eq "" || [$bterm getIoType] ne "INPUT"} { return {} }
+  set region [[ord::get_db_block] findRegion $::env(FENCED_PORT_BUFFERS)]
   set reach [dbu [expr {2 * $::env(MACRO_HALO)}]]
   set pin [$bterm getBBox]
-  set width [[$buffer getMaster] getWidth]
-  set height [[$buffer getMaster] getHeight]
   foreach box [$region getBoundaries] {
     set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$box xMin]), [$box xMax] - $width)}]
     set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$box yMin]), [$box yMax] - $height)}]
     if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) > $reach + [dbu 20]} continue
-    $group addInst $buffer
-    $buffer setLocation $x $y
-    return 1
+    return [list $x $y]
   }
-  return 0
+  return {}
+}
+
+# An input's port buffer joins the fence FENCED_PORT_BUFFERS and stands beside its pin, where the pin has
+# a spot in the fence. Returns 1 if it joined.
+proc fence_port_buffer {bterm buffer} {
+  set spot [fence_spot $bterm [[$buffer getMaster] getWidth] [[$buffer getMaster] getHeight]]
+  if {![llength $spot]} { return 0 }
+  [[ord::get_db_block] findGroup $::env(FENCED_PORT_BUFFERS)] addInst $buffer
+  $buffer setLocation {*}$spot
+  return 1
 }
 
 # NEW CELLS IN FENCES

@@ -241,29 +241,30 @@ proc repair_aside {side args} {
 
 # PORT BUFFERS
 # Every port that switches must meet a buffer. Setup repair before the tree can take a port buffer out
-# and leave the port on logic: on the compact layout of run 22 it left fab_data[7] on four flops. Where
-# ECO_PORT_BUFFERS is 1 such a port gets a new buffer in front of every load but its antenna diode,
-# beside its pin (in the pin's fence where FENCED_PORT_BUFFERS names one). Clock ports are left to the
-# tree.
-proc is_port_buffer_or_diode {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]
-                || $master eq $::env(ANTENNA_DIODE)}]
+# and leave the port on logic: on the compact layout of run 22 it left fab_data[7] on four flops. And an
+# input whose pin opens into a fence (FENCED_PORT_BUFFERS) should meet a buffer beside the pin, but hold
+# repair had put delay cells in front of some fabric inputs' buffers, or made the buffer a delay cell:
+# on run 23's layout fab_data[36] reached its first gate, such a delay cell 54 um away, on Metal2 alone
+# and its diode only through Metal3, at an antenna ratio of 116 (make input-antennas). Where
+# ECO_PORT_BUFFERS is 1 a port that meets anything but buffers, delay cells outside fences, and its
+# antenna diode gets a new PORT_BUFFER in front of those loads, beside its pin and in the pin's fence.
+# Clock ports are left to the tree.
+proc port_needs_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { return 0 }
+  set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+  set fenced [llength [fence_spot $bterm [$master getWidth] [$master getHeight]]]
+  foreach iterm [$net getITerms] {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {$name eq $::env(ANTENNA_DIODE)} continue
+    if {[string match "sg13g2_buf_*" $name]} continue
+    if {$fenced || ![string match "sg13g2_dlygate*" $name]} { return 1 }
+  }
+  return 0
 }
 
 proc unbuffered_ports {} {
-  set bare {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    foreach iterm [$net getITerms] {
-      if {![is_port_buffer_or_diode [$iterm getInst]]} {
-        lappend bare $bterm
-        break
-      }
-    }
-  }
-  return $bare
+  return [lmap bterm [[ord::get_db_block] getBTerms] { if {![port_needs_buffer $bterm]} continue; set bterm }]
 }
 
 proc buffer_bare_ports {} {
@@ -284,7 +285,7 @@ proc buffer_bare_ports {} {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     set fenced [expr {$::env(FENCED_PORT_BUFFERS) ne "" && [fence_port_buffer $bterm $buffer]}]
-    puts "eco: port $name meets logic; buffer [$buffer getName] put in front of [llength $loads] loads[expr {$fenced ? " in $::env(FENCED_PORT_BUFFERS)" : ""}]"
+    puts "eco: port $name needs a buffer; [$buffer getName] put in front of [llength $loads] loads[expr {$fenced ? " in $::env(FENCED_PORT_BUFFERS)" : ""}]"
   }
 }
 
@@ -309,7 +310,7 @@ proc write_outputs {} {
 
 # NOTHING TO CHANGE
 # The routed database is copied as it is, so that the final layout is the one that sign-off extracted.
-puts "eco: [llength [unbuffered_ports]] ports meet logic with no buffer between"
+puts "eco: [llength [unbuffered_ports]] ports need a buffer in front of their loads"
 if {![any_miss $misses setup] && ![any_miss $misses hold] && ![any_miss $misses limits] && ![ports_miss]} {
   puts "eco: no setup, hold, slew, capacitance or fanout miss in any scene, the routed layout passes unchanged"
   puts $summary "changed 0"
@@ -497,7 +498,7 @@ dict for {scene was} $before {
 if {[any_miss $misses setup] || [any_miss $misses hold] || [any_miss $misses limits]} {
   puts "eco: misses or slacks under $miss_below ns remain after the last round, see $reports/11_failing.rpt"
 }
-if {[ports_miss]} { puts "eco: ports still meet logic: [lmap bterm [unbuffered_ports] { $bterm getName }]" }
+if {[ports_miss]} { puts "eco: ports still need a buffer: [lmap bterm [unbuffered_ports] { $bterm getName }]" }
 
 # FILL
 filler_placement $::env(FILL_CELLS)
