@@ -562,10 +562,16 @@ fixed for the compact derivative, and release 1.0 keeps its own figures.
        fence's south edge.
      - minor
      - Records give every layer. The edge check measures every side of the
-       fence on Metal2 to Metal5 and fails the compact build at 100%. A
-       12 um channel outside the compact fence's sides clears two of them.
-     - ``make edge-usage VARIANT=compact``; ``runs/fence-edges.rst``
-     - open: Metal2 and Metal3 stay at 100% on the compact fence's south and east sides
+       fence on Metal2 to Metal5 in the flow's own global route, which
+       detailed routing follows, prints the viewer's reroute beside it, and
+       fails the compact build at 100%. On the compact fence the fabric
+       clock tree's buffers stay inside with their sinks, and the rows
+       beyond its 12 um channel take 45% in global placement. On run 21's
+       layout the check fails on two gcells.
+     - ``make edge-usage VARIANT=compact``; ``runs/fence-edges.rst``; run
+       records of runs 22 to 25
+     - passes: 94.4% at worst in the flow's route (runs 22 to 25); the
+       viewer's reroute, reported only, still has 73 full gcells
    * - D8
      - The README called the layout "filled", but the block has filler
        cells and no metal fill.
@@ -573,3 +579,65 @@ fixed for the compact derivative, and release 1.0 keeps its own figures.
      - Worded as filler cells.
      - README
      - passes
+
+Findings from the compact closure runs
+--------------------------------------
+
+The whole sign-off runs of the compact layout after the fence changes
+(runs 22 and 23) found these. Each is mended in the compact build's ECO
+stage, on the routed layout, so that the global route stays that of run 22.
+The release build sets none of it and keeps run 14's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - Both modes hold ``scan_en`` and ``scan_mode`` constant, so the
+       flow's timer gave their nets no transition and no stage repaired
+       them. In run 22 one synthesis buffer drove the SCE pins of seven of
+       readout's clock gates over 2,100 um, 2.852 ns against the slew
+       limit of 2.507 ns at 8 pins, which sign-off's electrical check
+       measures.
+     - moderate
+     - The ECO stage counts and repairs slew, capacitance and fanout with
+       the test controls free in both modes (``FREE_TEST_CONTROLS``).
+     - sign-off electrical; run records of runs 22 to 25
+     - passes
+   * - E2
+     - Setup repair in the tree stage took out ``fab_data[7]``'s port
+       buffer and left the port on four flops and a buffer (run 22).
+     - moderate
+     - The ECO stage puts a port buffer back in front of the loads of a
+       port that meets logic (``ECO_PORT_BUFFERS``).
+     - sign-off electrical (port buffers); run records of runs 22 to 25
+     - passes
+   * - E3
+     - Hold repair put delay cells in front of the fabric inputs' buffers,
+       or made the buffer a delay cell, up to 74 um from the pin. In run 23
+       ``fab_data[36]`` reached such a cell on Metal2 while its diode
+       joined only through Metal3: antenna ratio 116 against 100, no
+       protecting diode.
+     - moderate
+     - A port whose pin opens into a fence must meet a buffer; the ECO
+       stage puts one beside the pin in front of the delay cell (nine
+       fabric inputs).
+     - ``make input-antennas VARIANT=compact``; run records of runs 23 to
+       25
+     - passes
+   * - E4
+     - Release 1.0's layout has the same unrepaired test-control nets and,
+       in the flow's own global route, 58 gcells at 100% along its fabric
+       fence (the viewer's reroute: 113).
+     - minor
+     - None: release 1.0 stays as signed off. Its sign-off run passed the
+       electrical check, and its build only reports the fence edges.
+     - run records of runs 14 and 22
+     - open
+

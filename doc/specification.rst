@@ -561,7 +561,13 @@ u_win    2,220.96, 559.44    R90     band's east end, pins east
   synthesized area less the next descriptor table (80,320 um2 in 224,896
   um2). No cell stands within 12 um outside its south and east sides and
   at the slot's foot (FENCE_CHANNEL), which leaves free tracks for the
-  wires that cross them.
+  wires that cross them. The 40 um of rows beyond that channel along the
+  south and east sides take 45% of their area in global placement, so
+  that the cells that connect across a side stand apart.
+- The fabric clock tree's buffers belong to the fence with the registers
+  they drive. The tree builder and repair leave new cells outside every
+  fence, and the buffers of 232 fabric clock nets stood past the channel
+  with their clock nets crossing the side.
 - The buffers of the fabric inputs belong to the fence and stand in the
   slot's top rows beside their pins, and every input pin has an antenna
   diode beside it, since the fences keep the first gates of the clock,

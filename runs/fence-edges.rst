@@ -1,6 +1,11 @@
 Fence edge check on every side
 ==============================
 
+Every figure in this record is the viewer's global route of the saved DEF,
+which was the check's source up to run 21. Since run 22 the check judges
+the flow's own global route and prints the viewer's beside it (run record
+of run 22).
+
 Release 1.0 recorded the fabric fence's edge by its Metal4 figure alone,
 although the same report gave Metal2 and Metal3 at 100% of capacity along
 the south edge. The report also looked at one line only, the south edge of
