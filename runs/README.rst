@@ -4,7 +4,7 @@ Runs
 These are the layout runs of ``hstx`` that decided something, failed ones
 included. Each has a short record with the lines of the reports it rests on.
 Setup figures are at the slow corner (slow_1p08V_125C) in mode func.
-Runs 15 to 21 are of the compact outline (``VARIANT=compact``), whose core
+Runs 15 to 25 are of the compact outline (``VARIANT=compact``), whose core
 is 3,722,800 um2. Up to
 run 03 they come with ideal clocks and placement parasitics from
 ``build/flow/reports/6_summary.rpt`` and ``6_area.rpt``, and congestion is
@@ -65,6 +65,22 @@ Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS    
 21     release run of          sign-off    +0.573    0.000    +0.061 / 0         0           0      2,755,119,     8f45071
        release 1.1                                            (func, fast)                          74%
        (SIGNOFF PASS,
+       release bars; fence
+       edges failed)
+22     fence's clock buffers   sign-off    +0.729    0.000    +0.058 / 0         0           0      not kept       8f45071
+       kept, side rows at                                     (func, fast)
+       45% (electrical
+       failed)
+23     ECO repairs test        sign-off    +0.729    0.000    +0.046 / 0         0           0      not kept       8f45071
+       controls and port                                      (func, fast)
+       buffers (input
+       antenna failed)
+24     fabric inputs meet a    sign-off    +0.729    0.000    +0.046 / 0         0           0      2,755,529,     8f45071
+       buffer first                                           (func, fast)                          74%
+       (record)
+25     release run of          sign-off    +0.729    0.000    +0.046 / 0         0           0      2,755,529,     8f45071
+       release 1.1                                            (func, fast)                          74%
+       (SIGNOFF PASS,
        release bars)
 =====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ==========
 
@@ -119,7 +135,16 @@ Records:
 - Run 20: the record run of the compact layout, with its views, power
   shares and library comparison,
 - Run 21: the release run of release 1.1, and the default build against
-  run 14's layout.
+  run 14's layout,
+- Runs 22 to 24: the fence edge check moved to the flow's own global
+  route, the global-route trials of the fence settings, and the whole runs
+  that closed the compact fence's edges, the test controls' nets, the port
+  buffers and the fabric inputs' first gates,
+- Run 25: the release run of release 1.1 on the closed layout.
+
+``compact-routed.png`` (cells by unit) and ``compact-congestion.png`` (the
+viewer's routing heat map) are of run 24's final layout, which run 25
+rebuilt.
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
