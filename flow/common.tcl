@@ -49,6 +49,31 @@ proc fenced_insts {unit excluded free} {
   return $found
 }
 
+# The spot for a cell of the given size beside a port's pin: {x y fence} in database units, where fence is
+# the region of the nearest fence within two halos of the pin's spot in the core (its group must take the
+# cell, since legalization keeps a cell without a group out of every fence), or empty where none is.
+proc pin_spot {bterm width height} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  set nearest [dbu [expr {2 * $::env(MACRO_HALO)}]]
+  set spot [list $x $y {}]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      set fence_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+      set fence_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+      set distance [expr {abs($fence_x - $x) + abs($fence_y - $y)}]
+      if {$distance <= $nearest} {
+        set nearest $distance
+        set spot [list $fence_x $fence_y $region]
+      }
+    }
+  }
+  return $spot
+}
+
 # The spot beside an input's pin, inside the fence FENCED_PORT_BUFFERS, for a cell of the given size:
 # {x y} in database units, or empty where the pin lies farther than two halos and 20 um from the fence.
 proc fence_spot {bterm width height} {

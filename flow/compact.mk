@@ -46,6 +46,10 @@ override FENCE_EDGE_INSIDE     = 0
 # out.
 override FREE_TEST_CONTROLS = 1
 override ECO_PORT_BUFFERS   = 1
+# An input whose loads lie more than 120 um from its pin gets its buffer beside the pin, so that no
+# input's own wire inside the block runs far (on run 24's layout the strobe, reset and scan inputs and
+# three fabric inputs reached their first buffer 147 to 820 um away, at antenna ratios up to 903).
+override ECO_PORT_REACH     = 120
 
 # ANTENNAS
 # The scan, strobe and reset pins open into the sequencer's column and their first gates lie up to

@@ -249,14 +249,30 @@ proc repair_aside {side args} {
 # ECO_PORT_BUFFERS is 1 a port that meets anything but buffers, delay cells outside fences, and its
 # antenna diode gets a new PORT_BUFFER in front of those loads, beside its pin and in the pin's fence.
 # Clock ports are left to the tree.
+#
+# An input whose loads lie far from its pin carries that whole wire on the gates at its end: on run 24's
+# layout scan_in[7] reached its first buffer 820 um away, at an antenna ratio of 903 of 200 inside the
+# block, protected only by the diode at its pin, and eight inputs stood over 100 (make input-antennas).
+# Where ECO_PORT_REACH is set, an input with a load (its diode aside) farther than that many microns
+# from the pin, centre to centre and along both axes, also gets the buffer beside its pin, so that the
+# port's own wire is short and the long wire is driven.
+proc load_distance {bterm iterm} {
+  set pin [$bterm getBBox]
+  set cell [[$iterm getInst] getBBox]
+  return [um [expr {abs(([$cell xMin] + [$cell xMax] - [$pin xMin] - [$pin xMax]) / 2) + \
+    abs(([$cell yMin] + [$cell yMax] - [$pin yMin] - [$pin yMax]) / 2)}]]
+}
+
 proc port_needs_buffer {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { return 0 }
   set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
   set fenced [llength [fence_spot $bterm [$master getWidth] [$master getHeight]]]
+  set reach [expr {[$bterm getIoType] eq "INPUT" ? $::env(ECO_PORT_REACH) : ""}]
   foreach iterm [$net getITerms] {
     set name [[[$iterm getInst] getMaster] getName]
     if {$name eq $::env(ANTENNA_DIODE)} continue
+    if {$reach ne "" && [load_distance $bterm $iterm] > $reach} { return 1 }
     if {[string match "sg13g2_buf_*" $name]} continue
     if {$fenced || ![string match "sg13g2_dlygate*" $name]} { return 1 }
   }
@@ -285,7 +301,19 @@ proc buffer_bare_ports {} {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     set fenced [expr {$::env(FENCED_PORT_BUFFERS) ne "" && [fence_port_buffer $bterm $buffer]}]
-    puts "eco: port $name needs a buffer; [$buffer getName] put in front of [llength $loads] loads[expr {$fenced ? " in $::env(FENCED_PORT_BUFFERS)" : ""}]"
+    set where [expr {$fenced ? " in $::env(FENCED_PORT_BUFFERS)" : ""}]
+    # A buffer for a far load stands beside its pin, in the pin's fence where there is one: without the
+    # fence's group, legalization took the strobe and scan inputs' buffers out of the sequencer's column
+    # to 370 um from their pins.
+    if {!$fenced && $::env(ECO_PORT_REACH) ne ""} {
+      lassign [pin_spot $bterm [[$buffer getMaster] getWidth] [[$buffer getMaster] getHeight]] x y region
+      $buffer setLocation $x $y
+      if {$region ne ""} {
+        [[ord::get_db_block] findGroup [$region getName]] addInst $buffer
+        set where " in [$region getName]"
+      }
+    }
+    puts "eco: port $name needs a buffer; [$buffer getName] put in front of [llength $loads] loads$where"
   }
 }
 

@@ -229,6 +229,31 @@ def outline_table(layers, heat_maps, sides, rows, limit):
     return misses
 
 
+# BY DIRECTION
+# Layers two routing levels apart run the same way (Metal2 and Metal4 upright, Metal3 and Metal5 across).
+# A router may fill the lower layer of a direction before the upper one, so that a gcell reads 100% on
+# one layer while the other still has room. For each side and direction the table gives the worst mean of
+# the two layers' usage in one gcell, reported only. The mean weighs both layers alike, though their track
+# counts in a gcell differ by one or two.
+def direction_table(layers, heat_maps, sides, rows):
+    pairs = [(layers[index], layers[index + 2]) for index in range(len(layers) - 2)]
+    if not pairs:
+        return
+    print(f"{'side':6s} {'line (um)':>11s}  {'layers':16s} {'worst mean':>10s} {'at (um)':>9s}")
+    for side in sorted(sides, key=lambda side: (FACINGS.index(side[0]), side[1], side[2])):
+        facing, line, _, _ = side
+        across_axis, along_axis = axes(facing)
+        spans = bordered_spans(side, rows)
+        if not spans:
+            continue
+        for lower, upper in pairs:
+            means = [(low[0], low[1], low[2], low[3], (low[4] + high[4]) / 2)
+                     for low, high in zip(heat_maps[lower], heat_maps[upper])]
+            worst, where, _ = measure(means, side, spans)
+            print(f"{facing:6s} {across_axis + ' ' + format(line, '.2f'):>11s}  {lower + ' and ' + upper:16s} "
+                  f"{worst:9.1f}% {along_axis + ' ' + format(where, '.1f'):>9s}")
+
+
 # RELEASE TABLE
 # The south edge of the band box alone and the span of run 12's hot spot, as release 1.0 reported them.
 def band_table(layers, heat_maps, band_edge, hot_x0, hot_x1):
@@ -271,6 +296,8 @@ def main():
 
     print(f"fabric fence outline: {len(boxes)} boxes, {len(sides)} sides")
     misses = outline_table(layers, heat_maps, sides, rows, arguments.limit)
+    print("by direction, reported only:")
+    direction_table(layers, heat_maps, sides, rows)
     if arguments.limit is None:
         print("edge-usage: no limit given, usage reported only")
         return

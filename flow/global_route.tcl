@@ -64,31 +64,14 @@ global_route -start_incremental
 # the pins. Put in before it, they left two gcells by the west end of the staging memory's read
 # registers over capacity, where the route has none without them.
 if {$::env(INPUT_DIODES)} {
-  set core [$block getCoreArea]
   set diode_width [$diode_master getWidth]
   set diode_height [$diode_master getHeight]
   set input_diodes 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-    set pin [$bterm getBBox]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax] - $diode_width) / 2, [$core xMin]), [$core xMax] - $diode_width)}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax] - $diode_height) / 2, [$core yMin]), [$core yMax] - $diode_height)}]
-    set nearest [dbu [expr {2 * $::env(MACRO_HALO)}]]
-    set fence ""
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        set fence_x [expr {min(max($x, [$box xMin]), [$box xMax] - $diode_width)}]
-        set fence_y [expr {min(max($y, [$box yMin]), [$box yMax] - $diode_height)}]
-        set distance [expr {abs($fence_x - $x) + abs($fence_y - $y)}]
-        if {$distance <= $nearest} {
-          set nearest $distance
-          set fence [list $region $fence_x $fence_y]
-        }
-      }
-    }
+    lassign [pin_spot $bterm $diode_width $diode_height] x y region
     set diode [odb::dbInst_create $block $diode_master "input_diode_[incr input_diodes]"]
-    if {$fence ne ""} {
-      lassign $fence region x y
+    if {$region ne ""} {
       [$block findGroup [$region getName]] addInst $diode
     }
     $diode setLocation $x $y

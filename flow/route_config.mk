@@ -74,3 +74,6 @@ ECO_ANTENNA_ROUNDS = 3
 # constant (corners.tcl: with_test_controls_free), and puts a buffer in front of any port that meets logic.
 FREE_TEST_CONTROLS = 0
 ECO_PORT_BUFFERS   = 0
+# Microns: an input with a load farther than this from its pin gets a port buffer beside the pin too
+# (eco.tcl, port buffers). Empty: no such bound.
+ECO_PORT_REACH     =
