@@ -7,7 +7,7 @@ set ::env(STD_LIB_FAST) $::env(COMPARE_LIB_FAST)
 read_built_stage {slow fast}
 
 # PARASITICS
-foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+foreach {corner file} [list slow $::env(COMPARE_SPEF_SLOW) fast $::env(COMPARE_SPEF_FAST)] {
   read_spef -corner $corner $file
   read_spef -corner ${corner}_shift $file
 }

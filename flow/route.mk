@@ -103,18 +103,26 @@ eco-trial: $(RESULTS_DIR)/10_finish.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 
 # CELL LIBRARY REVISIONS
 # The final layout timed with sign-off's parasitics twice, once with the kit's cell Liberty and once with
-# the platform's, which sign-off reads, at the slow and fast corners in both modes.
+# the platform's, which sign-off reads, at the slow and fast corners in both modes. The parasitics are
+# sign-off's extraction of the final DEF, the one that the hand-off views read (made here when it is
+# missing or of another DEF); up to run 25 the target read the extraction from before the ECO stage.
 LIB_COMPARE_DIR = $(BUILD_ROOT)/lib-compare
 KIT_LIB_DIR     = $(PDK_DIR)/libs.ref/sg13g2_stdcell/lib
 
-lib-compare: $(RESULTS_DIR)/11_eco.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+lib-compare: $(RESULTS_DIR)/11_eco.odb $(FINAL_DIR)/$(DESIGN_TOP).gds
 	@mkdir -p $(LIB_COMPARE_DIR)
+	python3 flow/handoff_files.py fresh --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) --def-key $(HANDOFF_DEF) \
+	  --corners $(HANDOFF_RC_slow) $(HANDOFF_RC_fast) \
+	  || signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(HANDOFF_THREADS) --out $(HANDOFF_SIGNOFF) \
+	  > $(LIB_COMPARE_DIR)/parasitics.log 2>&1 || (tail -20 $(LIB_COMPARE_DIR)/parasitics.log; exit 1)
 	@for name in kit platform; do \
 	  case $$name in \
 	    kit) slow=$(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib; fast=$(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib;; \
 	    platform) slow=$(ECO_STD_LIB_SLOW); fast=$(ECO_STD_LIB_FAST);; \
 	  esac; \
 	  STAGE=lib_compare STAGE_IN=$(RESULTS_DIR)/11_eco.odb COMPARE_NAME=$$name COMPARE_LIB_SLOW=$$slow COMPARE_LIB_FAST=$$fast \
+	    COMPARE_SPEF_SLOW=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_RC_slow).spef \
+	    COMPARE_SPEF_FAST=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_RC_fast).spef \
 	    $(PNR_RUN) -log $(LIB_COMPARE_DIR)/$$name.log flow/lib_compare.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LIB_COMPARE_DIR)/$$name.log; exit 1; }; \
 	  $(PNR_CHECK) $(LIB_COMPARE_DIR)/$$name.log || exit 1; \
