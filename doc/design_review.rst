@@ -507,9 +507,10 @@ fixed for the compact derivative, and release 1.0 keeps its own figures.
        which leaves the chip's wire to them almost nothing.
      - moderate
      - The compact flow puts a diode beside every input pin
-       (``INPUT_DIODES``). ``make input-antennas`` reads every input's ratio
-       on the final layout and fails on one over 100 of 200 without a diode
-       at its pin.
+       (``INPUT_DIODES``), and since run 27 a buffer beside the pin of every
+       input whose loads lie more than 120 um away (row E5). ``make
+       input-antennas`` reads every input's ratio on the final layout and
+       fails on one over 100 of 200 without a diode at its pin.
      - ``make input-antennas VARIANT=compact``, inside ``make signoff
        VARIANT=compact``
      - passes
@@ -571,7 +572,9 @@ fixed for the compact derivative, and release 1.0 keeps its own figures.
      - ``make edge-usage VARIANT=compact``; ``runs/fence-edges.rst``; run
        records of runs 22 to 25
      - passes: 94.4% at worst in the flow's route (runs 22 to 25); the
-       viewer's reroute, reported only, still has 73 full gcells
+       viewer's reroute, reported only, still has 73 full gcells on Metal2
+       and Metal3, where its mean over the two layers of each direction is
+       80.0% at worst
    * - D8
      - The README called the layout "filled", but the block has filler
        cells and no metal fill.
@@ -584,7 +587,8 @@ Findings from the compact closure runs
 --------------------------------------
 
 The whole sign-off runs of the compact layout after the fence changes
-(runs 22 and 23) found these. Each is mended in the compact build's ECO
+(runs 22 and 23), and a reading of run 25's input antenna table, found
+these. Each is mended in the compact build's ECO
 stage, on the routed layout, so that the global route stays that of run 22.
 The release build sets none of it and keeps run 14's layout.
 
@@ -640,4 +644,19 @@ The release build sets none of it and keeps run 14's layout.
        electrical check, and its build only reports the fence edges.
      - run records of runs 14 and 22
      - open
+   * - E5
+     - On run 25's layout eight inputs stood over 100 of 200 inside the
+       block, protected only by their pin diodes: ``scan_in[7]`` at 903.3,
+       ``scan_in[2]`` 536.8, ``scan_in[6]`` 405.7, ``tm_frame`` 296.3,
+       ``fab_data[6]`` 257.8, ``tm_tti`` 216.3, ``fab_data[16]`` 173.5 and
+       ``fab_data[20]`` 166.0. Their first buffers, which placement and
+       repair had put near their loads, lay 147 to 820 um from their pins.
+     - moderate
+     - The ECO stage puts a port buffer beside the pin of every input but
+       the clocks whose loads lie more than 120 um away
+       (``ECO_PORT_REACH``), in the pin's fence. Every input then reaches
+       its first gate over a short wire as well as having its diode.
+     - ``make input-antennas VARIANT=compact``; run records of runs 27 and
+       28
+     - passes
 

@@ -571,7 +571,11 @@ u_win    2,220.96, 559.44    R90     band's east end, pins east
 - The buffers of the fabric inputs belong to the fence and stand in the
   slot's top rows beside their pins, and every input pin has an antenna
   diode beside it, since the fences keep the first gates of the clock,
-  strobe, reset and scan inputs up to 1.3 mm from their pins.
+  strobe, reset and scan inputs up to 1.3 mm from their pins. On the
+  routed layout the ECO stage puts a buffer beside the pin of every input
+  but the clocks whose loads lie more than 120 um away, in the sequencer's
+  column for the strobe, reset and scan pins and in the slot for the
+  fabric pins, so that no input's own wire inside the block runs far.
 - The window memory stands turned at the band's east end with a 120 um
   channel to the east edge for the combiner and the sample pins.
 - Halos stay at 10 um, macro gaps at two halos, read-register strips at 30

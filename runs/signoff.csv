@@ -27,17 +27,17 @@ hstx-compact,bench_latency_min_cycles,6
 hstx-compact,bench_power_from_ns,1.33378e+06
 hstx-compact,bench_power_to_ns,3.33365e+06
 hstx-compact,build_efficiency,1.00309
-hstx-compact,cell_area_um2,972749
+hstx-compact,cell_area_um2,972854
 hstx-compact,core_area_um2,3.7228e+06
 hstx-compact,die_area_um2,3.8143e+06
 hstx-compact,excepted_endpoints,182
 hstx-compact,exceptions,12
-hstx-compact,hold_slack_ns,0.045708
+hstx-compact,hold_slack_ns,0.046957
 hstx-compact,latency_spread_cycles,0
 hstx-compact,max_delays_ns,9.3
 hstx-compact,period_ns,9.3
-hstx-compact,power_mw,7.51919
-hstx-compact,setup_slack_ns,0.728648
+hstx-compact,power_mw,7.51973
+hstx-compact,setup_slack_ns,0.72694
 hstx-compact,synth_cells,33464
 hstx-compact,timed_endpoints,58631
-hstx-compact,wire_length_um,3.44697e+06
+hstx-compact,wire_length_um,3.44667e+06
