@@ -521,7 +521,8 @@ fixed for the compact derivative, and release 1.0 keeps its own figures.
      - minor
      - Every such word moved to the tool include and a file-list helper in
        ``tools/``, in a commit of its own. The simulator's command lines are
-       unchanged.
+       unchanged. Verilator, which builds the rules bench and the unit
+       tests, keeps its options in their make includes.
      - ``make reset-x``, scan shift and ``make bench-sim`` before and after
      - passes
    * - D3

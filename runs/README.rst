@@ -4,7 +4,7 @@ Runs
 These are the layout runs of ``hstx`` that decided something, failed ones
 included. Each has a short record with the lines of the reports it rests on.
 Setup figures are at the slow corner (slow_1p08V_125C) in mode func.
-Runs 15 to 25 are of the compact outline (``VARIANT=compact``), whose core
+Runs 15 to 28 are of the compact outline (``VARIANT=compact``), whose core
 is 3,722,800 um2. Up to
 run 03 they come with ideal clocks and placement parasitics from
 ``build/flow/reports/6_summary.rpt`` and ``6_area.rpt``, and congestion is
@@ -82,6 +82,17 @@ Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS    
        release 1.1                                            (func, fast)                          74%
        (SIGNOFF PASS,
        release bars)
+26     release run of 996fd75  sign-off    +0.729    0.000    +0.046 / 0         0           0      2,755,529,     8f45071
+       under sign-off 1.6d                                    (func, fast)                          74%
+       (SIGNOFF PASS,
+       release bars)
+27     port buffers beside     sign-off    +0.727    0.000    +0.047 / 0         0           0      2,755,529,     8f45071
+       far-reaching inputs                                    (func, fast)                          74%
+       (record)
+28     release run of          sign-off    +0.727    0.000    +0.047 / 0         0           0      2,755,529,     8f45071
+       release 1.1                                            (func, fast)                          74%
+       (SIGNOFF PASS,
+       release bars)
 =====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ==========
 
 The RTL commit names the text that was synthesized. The flow changes that
@@ -141,10 +152,13 @@ Records:
   that closed the compact fence's edges, the test controls' nets, the port
   buffers and the fabric inputs' first gates,
 - Run 25: the release run of release 1.1 on the closed layout.
+- Runs 26 and 27: release 1.1 passing its release bars again under sign-off
+  1.6d, and the port buffers beside the far-reaching inputs, with their
+  trials and the record run of the new layout,
+- Run 28: the release run of release 1.1 with those buffers.
 
 ``compact-routed.png`` (cells by unit) and ``compact-congestion.png`` (the
-viewer's routing heat map) are of run 24's final layout, which run 25
-rebuilt.
+viewer's routing heat map) are of run 28's final layout.
 
 The pictures come from ``make picture`` (OpenROAD's viewer on the placed
 DEF), reduced to 96 colours with ImageMagick's ``convert`` to keep them
