@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it
 and worked concrete cases through it. A second set of cases came from a
-later reading of the plan, and further findings from our own work on the
+later reading of the plan, and further findings from the project's own work on the
 specification. Each row gives the failing case, its severity, the fix (or
 the reason for none) and the run or test that covers it. The status column
 says whether that run exists and passes at the commit named in the README.
@@ -121,7 +121,7 @@ First review
        passes 90,000 cells.
      - minor
      - Not changed, because synthesis settings alone move a count by half.
-       The planned size is held by our own count at the first synthesis,
+       The planned size is held by the project's own count at the first synthesis,
        and the lane count is set to come nearest 30,000.
      - trial synthesis cell count table (specification, Lane count)
      - passes
@@ -129,9 +129,9 @@ First review
      - The sign-off command's clock latency counts only registers and leaves
        out the memories' clock pins.
      - minor
-     - Not changed in the limits. Our own script measures insertion delay to
+     - Not changed in the limits. The project's own script measures insertion delay to
        every sink at every corner.
-     - our clock check on the final layout of run 12 (2.286 ns insertion,
+     - the own clock check on the final layout of run 12 (2.286 ns insertion,
        0.334 ns skew at the slow corner, memories' clock pins included)
      - passes
    * - R14
@@ -305,7 +305,7 @@ Later findings
        selection, the condition of mutant 104; the reasons stand in
        tb/README.rst.
      - sign-off mutants, run 12; rules bench (C1)
-     - caught by our test; open in sign-off's count
+     - caught by the project's test; open in sign-off's count
 
 Closure findings
 ----------------
@@ -339,7 +339,7 @@ constraints and flow, found these.
      - ``make bench`` (each mutant applied by hand fails a run, the RTL
        passes all 22); ``make bench-rules-check`` (15 of 15 forced values
        caught)
-     - caught by our test; sign-off still counts four survivors
+     - caught by the project's test; sign-off still counts four survivors
    * - C2
      - From fully random start values the bench failed on the RTL (seed 1,
        ``a_order`` of ``u_col.u_p1`` at 42 ns; seed 7, ``u_rd``), because

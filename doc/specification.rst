@@ -58,9 +58,9 @@ Lane count
 ----------
 
 The lane count L moves the size most, through the widths of selection
-(4 L coded bits a cycle) and collection (L channel bits a cycle). We
-synthesized the whole engine at every lane count from 4 to 8 with the same
-settings and counted the logic cells without buffers and ties:
+(4 L coded bits a cycle) and collection (L channel bits a cycle). The
+whole engine was synthesized at every lane count from 4 to 8 with the same
+settings, and its logic cells counted without buffers and ties:
 
 ======  ===========  ==============================================
 L       logic cells  note
@@ -78,7 +78,7 @@ legal mix (16 blocks of 2 x 43,200 coded bits sent at the latest legal
 commit) needs about 86,000 cycles against the 70,644 between that commit
 and the switch point. L = 6 examines 21.3 coded bits a cycle, takes that
 mix in about 65,000 cycles, builds the full-load TTI in 28,800 cycles, and
-comes within 2.1% of 30,000, so we use it. The staging port carries 2 L / 64
+comes within 2.1% of 30,000, so the design uses it. The staging port carries 2 L / 64
 = 0.19 of its cycles at L = 6 and sets no bound below L = 32.
 
 Outline and RTL freeze

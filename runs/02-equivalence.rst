@@ -4,7 +4,7 @@ Run 02: equivalence of the netlist with the RTL
 The equivalence check had never ended. Its last job listed both clocks, held
 both resets for four cycles, let the RTL's x values take any value and used
 the synthesis stages as hints. It was stopped after 15 minutes on 8 threads
-with no verdict. We ran the same job again with ``scan_en`` and
+with no verdict. The same job ran again with ``scan_en`` and
 ``scan_mode`` held at 0, a 900 s budget and ``scan_out`` taken off both
 designs. It ended with no answer (exit 2) after 739 s. The points it could
 not match were the 18 registers of the combiner's y generator, and it left

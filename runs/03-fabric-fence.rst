@@ -25,7 +25,7 @@ of run 01 it stops as it should:
    22112 of 32001 cells carry no module path, so the fences cannot hold whole units
 
 On the new netlist 939 of 32,841 cells carry none, the glue logic of the top
-level. We changed no macro, channel, pin or blockage, because the global
+level. No macro, channel, pin or blockage changed, because the global
 route shows nothing left to mend there.
 
 .. image:: 03-density-fabric.png

@@ -9,16 +9,16 @@ placement at eight threads). Figures are after extraction, in mode func, from
 .. image:: routed.png
    :width: 640
 
-==========================================  ============  ============
-Figure                                      slow          fast
-==========================================  ============  ============
-worst setup slack                           +0.824 ns     +4.103 ns
-setup TNS                                   0             0
-worst hold slack                            +0.167 ns     +0.050 ns
-clk insertion (latest sink)                 2.171 ns      0.944 ns
-clk skew (flops and memories)               0.416 ns      0.158 ns
-fab_clk insertion / skew                    1.401 / 0.152 0.614 / 0.061
-==========================================  ============  ============
+==========================================  =============  =============
+Figure                                      slow           fast
+==========================================  =============  =============
+worst setup slack                           +0.824 ns      +4.103 ns
+setup TNS                                   0              0
+worst hold slack                            +0.167 ns      +0.050 ns
+clk insertion (latest sink)                 2.171 ns       0.944 ns
+clk skew (flops and memories)               0.416 ns       0.158 ns
+fab_clk insertion / skew                    1.401 / 0.152  0.614 / 0.061
+==========================================  =============  =============
 
 The router reported no violations and the antenna check none. Global route
 overflowed no gcell. The cell area grew from 2,665,797 to 2,732,809 um2 (59%

@@ -69,7 +69,7 @@ IR drop                         0.03% (every TopMetal1 strap fed)
 ==============================  ==================
 
 Not judged yet: IR drop with the chip's real feed points (the run feeds
-every strap, which shows little), our own three-point power figures, and
+every strap, which shows little), the project's own three-point power figures, and
 hold in shift mode.
 
 Second whole run (run 06)

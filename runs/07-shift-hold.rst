@@ -18,15 +18,15 @@ only shift mode after the tree, which the stage summary showed at once
 The RTL is that of commit 75e0fe4. Figures come from the stage summaries and
 from ``signoff run --only slack,electrical,ir``:
 
-==========================================  ============  ============
-Figure                                      run 04        run 07
-==========================================  ============  ============
-setup slack, slow, func                     +0.824 ns     +0.822 ns
-hold slack, fast, func                      +0.050 ns     +0.054 ns
-hold slack, shift, sign-off                 -0.234 ns     passes
-shift hold endpoints missing                44 to 57      0
-static IR drop, VDD / VSS                   0.03% / 0.03% 0.036% / 0.037%
-==========================================  ============  ============
+==========================================  =============  ===============
+Figure                                      run 04         run 07
+==========================================  =============  ===============
+setup slack, slow, func                     +0.824 ns      +0.822 ns
+hold slack, fast, func                      +0.050 ns      +0.054 ns
+hold slack, shift, sign-off                 -0.234 ns      passes
+shift hold endpoints missing                44 to 57       0
+static IR drop, VDD / VSS                   0.03% / 0.03%  0.036% / 0.037%
+==========================================  =============  ===============
 
 The IR-drop figure of run 04 fed every TopMetal1 strap along its whole
 length. This run feeds VDD and VSS only where the chip's TopMetal2 straps,

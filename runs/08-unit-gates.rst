@@ -69,6 +69,6 @@ SIGNOFF_ARGS=--record``, 50 minutes at eight threads, DRC the longest at
    PASS  ir           2 of 2 items passed
    SIGNOFF PASS hstx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Our own checks after it passed (scan shift through all eight chains, the
+The project's own checks after it passed (scan shift through all eight chains, the
 four-state reset run, utilization 53.12% and 99.12% of flops gated). The idle
 power share stayed a listed miss.

@@ -41,15 +41,15 @@ and the last root registers gated        6.278 mW   0.851 (13.6%)   1.583 (25.2%
 Full load is higher than in run 08 because the window now holds one TTI on
 air and the next TTI's build together. The last layout, after extraction:
 
-==========================================  ============  ============
-Figure                                      slow          fast
-==========================================  ============  ============
-setup slack, func                           +0.798 ns     +4.093 ns
-hold slack, func                            +0.180 ns     +0.079 ns
-hold slack, shift                           +0.260 ns     +0.079 ns
-clk insertion / skew                        2.195 / 0.295 0.968 / 0.133
-fab_clk insertion / skew                    1.891 / 0.316 0.814 / 0.137
-==========================================  ============  ============
+==========================================  =============  =============
+Figure                                      slow           fast
+==========================================  =============  =============
+setup slack, func                           +0.798 ns      +4.093 ns
+hold slack, func                            +0.180 ns      +0.079 ns
+hold slack, shift                           +0.260 ns      +0.079 ns
+clk insertion / skew                        2.195 / 0.295  0.968 / 0.133
+fab_clk insertion / skew                    1.891 / 0.316  0.814 / 0.137
+==========================================  =============  =============
 
 Router and antenna violations were zero. A trial with the tree's buffers
 limited to sg13g2_buf_8 (to cut their internal power) raised the clk

@@ -1,5 +1,5 @@
 Run 11: memory pin antennas and the whole sign-off run on the frozen outline
-===========================================================================
+============================================================================
 
 The first whole sign-off run on the frozen outline (RTL of commit 8f45071,
 die and core fixed in ``config.mk``) passed every group but antenna, which
@@ -37,15 +37,15 @@ changes neither), RTL of commit 8f45071, ``make signoff
 SIGNOFF_ARGS=--record THREADS=8`` (about 60 minutes, DRC the longest at
 2,925 s):
 
-==========================================  ============  ============  ============
-Figure                                      slow          typical       fast
-==========================================  ============  ============  ============
-setup slack, func (sign-off)                +0.978 ns     +3.750 ns     +4.313 ns
-hold slack, func (sign-off)                 +0.330 ns     +0.191 ns     +0.095 ns
-hold slack, shift (sign-off)                +0.330 ns     +0.191 ns     +0.101 ns
-clk insertion / skew (own check)            2.215 / 0.343 1.432 / 0.217 0.971 / 0.144
-fab_clk insertion / skew (own check)        1.934 / 0.304 1.239 / 0.209 0.833 / 0.132
-==========================================  ============  ============  ============
+==========================================  =============  =============  =============
+Figure                                      slow           typical        fast
+==========================================  =============  =============  =============
+setup slack, func (sign-off)                +0.978 ns      +3.750 ns      +4.313 ns
+hold slack, func (sign-off)                 +0.330 ns      +0.191 ns      +0.095 ns
+hold slack, shift (sign-off)                +0.330 ns      +0.191 ns      +0.101 ns
+clk insertion / skew (own check)            2.215 / 0.343  1.432 / 0.217  0.971 / 0.144
+fab_clk insertion / skew (own check)        1.934 / 0.304  1.239 / 0.209  0.833 / 0.132
+==========================================  =============  =============  =============
 
 The worst setup path is the read of ``u_tti3`` into its ``dout_q`` (A_DOUT[39]
 to ``dout_q[39]``), the path that the floorplan places the registers for.
@@ -66,7 +66,7 @@ are a new draw, because the gating changes moved the expressions the draw is
 taken from. Static IR drop was 0.025% on VDD and 0.022% on VSS with the
 chip's 810 and 728 feed points.
 
-Our own checks after it:
+The project's own checks after it:
 
 =====================================  =======================================
 Check                                  Result
@@ -80,13 +80,13 @@ flops behind clock gates               99.53% (9,494 of 9,539, 380 gates)
 Standard-cell power at the typical corner over the steady-state TTI
 (``make power-points``):
 
-=========================  =========  ==============
+=========================  =========  =================
 point                      power      share
-=========================  =========  ==============
+=========================  =========  =================
 full load                  6.367 mW   100%
 idle                       0.939 mW   14.7% (limit 15%)
 one carrier, five 16QAM    1.664 mW   26.1% (limit 40%)
-=========================  =========  ==============
+=========================  =========  =================
 
 Idle rose from 13.6% on the layout of run 10 to 14.7% here. Of its
 0.944 mW (memories included), 0.33 mW is the 26 leaf buffers of the root

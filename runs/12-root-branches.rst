@@ -30,19 +30,19 @@ Layout and sign-off of commit 8257038 with the bench of commit f7bfb0e
 (``make signoff SIGNOFF_ARGS=--record THREADS=8``, about 55 minutes, DRC the
 longest at 2,556 s), RTL of commit 8f45071:
 
-==========================================  ============  ============
-Figure                                      run 11        run 12
-==========================================  ============  ============
-setup slack, func, slow (sign-off)          +0.978 ns     +0.935 ns
-hold slack, func, fast (sign-off)           +0.095 ns     +0.090 ns
-hold slack, shift, fast (sign-off)          +0.101 ns     +0.098 ns
-clk insertion / skew, slow (own check)      2.215 / 0.343 2.286 / 0.334
-fab_clk insertion / skew, slow              1.934 / 0.304 1.898 / 0.199
-root clk leaf buffers toggling at idle      26, 0.33 mW   14, 0.16 mW
-full load, standard cells, typical          6.367 mW      6.286 mW
-idle                                        0.939 (14.7%) 0.869 (13.8%)
-one carrier, five 16QAM codes               1.664 (26.1%) 1.590 (25.3%)
-==========================================  ============  ============
+==========================================  =============  =============
+Figure                                      run 11         run 12
+==========================================  =============  =============
+setup slack, func, slow (sign-off)          +0.978 ns      +0.935 ns
+hold slack, func, fast (sign-off)           +0.095 ns      +0.090 ns
+hold slack, shift, fast (sign-off)          +0.101 ns      +0.098 ns
+clk insertion / skew, slow (own check)      2.215 / 0.343  2.286 / 0.334
+fab_clk insertion / skew, slow              1.934 / 0.304  1.898 / 0.199
+root clk leaf buffers toggling at idle      26, 0.33 mW    14, 0.16 mW
+full load, standard cells, typical          6.367 mW       6.286 mW
+idle                                        0.939 (14.7%)  0.869 (13.8%)
+one carrier, five 16QAM codes               1.664 (26.1%)  1.590 (25.3%)
+==========================================  =============  =============
 
 .. code-block:: text
 
@@ -57,7 +57,7 @@ one carrier, five 16QAM codes               1.664 (26.1%) 1.590 (25.3%)
 Coverage stayed at 99.72% of lines and 96.65% of branches, and the mutants
 at 29 of 30 and 17 of 20, with the same four survivors. The worst setup
 path is again a TTI memory read into its ``dout_q`` (``u_tti0``, A_DOUT[25]).
-Static IR drop was 0.022% on VDD and 0.026% on VSS. Our own checks passed:
+Static IR drop was 0.022% on VDD and 0.026% on VSS. The project's own checks passed:
 8 of 8 chains shifted with no wrong bit, no control output unknown after
 reset, utilization 53.06% and 99.53% of flops behind clock gates.
 

@@ -60,18 +60,18 @@ Layout of commit 6f01647 (``make gds THREADS=8``, 1.5 minutes from
 synthesis), and the sign-off command run on it alone in a clean clone
 (``signoff run signoff/hstx.toml -j 6``, 44 minutes):
 
-==========================================  ============  ============
-Figure                                      run 12        run 13
-==========================================  ============  ============
-setup slack, func, slow (sign-off)          +0.935 ns     +0.861 ns
-hold slack, func, fast (sign-off)           +0.090 ns     +0.101 ns
-hold slack, shift, fast (sign-off)          +0.098 ns     +0.101 ns
-clk insertion / skew, slow (own check)      2.286 / 0.334 2.282 / 0.356
-fab_clk insertion / skew, slow              1.898 / 0.199 1.928 / 0.226
-wire length (sign-off)                      3.729 m       3.434 m
-static IR drop, worst rail (sign-off)       0.026%        0.040%
-congested gcells at global route            0             0
-==========================================  ============  ============
+==========================================  =============  =============
+Figure                                      run 12         run 13
+==========================================  =============  =============
+setup slack, func, slow (sign-off)          +0.935 ns      +0.861 ns
+hold slack, func, fast (sign-off)           +0.090 ns      +0.101 ns
+hold slack, shift, fast (sign-off)          +0.098 ns      +0.101 ns
+clk insertion / skew, slow (own check)      2.286 / 0.334  2.282 / 0.356
+fab_clk insertion / skew, slow              1.898 / 0.199  1.928 / 0.226
+wire length (sign-off)                      3.729 m        3.434 m
+static IR drop, worst rail (sign-off)       0.026%         0.040%
+congested gcells at global route            0              0
+==========================================  =============  =============
 
 .. code-block:: text
 
@@ -85,6 +85,6 @@ Every check but the record passed. The record failed on two figures that
 the change was meant to move, against run 12's ``runs/signoff.csv``: the
 wire length (3.434e6 um against 3.729e6) and the count of excepted
 endpoints (178 against 180). The lock was not compared, because the clone
-stood outside the project's folder. Our own checks beyond the clock check
+stood outside the project's folder. The project's own checks beyond the clock check
 and the floorplan check were not run on this layout. The release run makes
 them on the same layout with a fresh record.

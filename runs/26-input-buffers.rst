@@ -54,7 +54,11 @@ Metal5.
 
 Commit c0a8965 lets the ECO stage put a port buffer beside the pin of an
 input whose loads lie farther than ``ECO_PORT_REACH`` (120 um in the
-compact build), in the pin's fence (review row E5, flow notes, ECO).
+compact build), in the pin's fence (review row E5, flow notes, ECO). An
+earlier trial had held every input's port buffer beside its pin from the
+clock tree stage on, which changed the placement and stopped the global
+route stage (run record of the compact input antennas). In the ECO stage
+the buffers come after routing, so the global route stays run 24's.
 
 Trials on run 24's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~

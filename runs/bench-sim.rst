@@ -3,7 +3,7 @@ Bench in the team's simulator
 
 The rules bench (``hstx_rules_tb`` around ``hstx_tb``) had so far run only
 in Verilator, as the sign-off bench does. ``make bench-sim`` runs the same
-eleven runs in the team's simulator, and we ran it once on the RTL at
+eleven runs in the team's simulator, and it ran once on the RTL at
 commit abc38c0, whose RTL, bench and vectors are those of release 1.0.
 The simulator reads the RTL, the clock gate model and the kit's memory
 models in their functional form, and runs in four states with every
@@ -61,7 +61,7 @@ The lines that the target judges, from the mixed and errors logs:
 Against Verilator
 -----------------
 
-For comparison we built the same bench with Verilator and ran the eleven
+For comparison the same bench was built with Verilator and ran the eleven
 runs from the zero start (``make bench TB_STARTS=zeros``, its own
 ``TB_DIR``). Every ``BENCH`` and ``FIGURE`` line of every run is the same
 in both simulators, latency and build cycles included. Only the idle counts
@@ -93,12 +93,12 @@ The idle counts are the cycles in which every clock gate below ``u_in``'s
 unit gate is shut. They are not judged. The fabric sender's random gaps
 come from the simulator's own random sequence, and the two start states
 differ (0 in Verilator, x in the team's simulator), so some difference is
-to be expected. We did not trace it further.
+to be expected. It was not traced further.
 
 Seen to fail
 ------------
 
-To see the target fail, we ran the small case three times with a rule of
+To see the target fail, the small case ran three times with a rule of
 the bench forced (``TB_RUNS=small TB_PLUSARGS=+rules_force=NAME``). Each
 call printed FAIL and make exited 2:
 

@@ -11,10 +11,10 @@ The router's own check stays clean only because it breaks the long wires
 with jumpers and adds diodes far from the pins (ten of them, 540 to 946 um
 away).
 
-We built commit 6adb51d, which holds main's compact floorplan with its fence
-channels, with ``make gds VARIANT=compact THREADS=4``, once as committed and
+Commit 6adb51d, which holds main's compact floorplan with its fence
+channels, was built with ``make gds VARIANT=compact THREADS=4``, once as committed and
 once with ``INPUT_DIODES = 0`` set in ``compact.mk`` for that build only, and
-measured both with ``make input-antennas VARIANT=compact``. The committed
+both were measured with ``make input-antennas VARIANT=compact``. The committed
 build reproduced its final DEF byte for byte when it was made again
 (sha256 0924b0aa6e05...).
 
@@ -172,7 +172,7 @@ two parted by 51.6 ps instead of 26.3 ps.
 Power did not move: 6.734 against 6.737 mW at full load, idle 14.6% of it
 either way.
 
-We then tried holding every input's port buffer beside its pin, placed by
+A further trial held every input's port buffer beside its pin, placed by
 the same rule as the diodes, which would end these long wires at the pin.
 It changed the placement from the clock tree stage on, and the first
 global route overflowed two gcells at the same spot by the staging

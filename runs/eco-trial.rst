@@ -2,7 +2,7 @@ ECO trial: the run-12 layout against a tighter target
 =====================================================
 
 The run-12 layout has no miss at sign-off, so the ECO stage finds nothing
-to change there. To see it repair something, we timed the same routed
+to change there. To see it repair something, the trial timed the same routed
 layout and sign-off's parasitics of it against a scratch copy of the SDC
 with clk at 7.4 ns instead of 9.3 ns and a hold uncertainty of 0.17 ns
 instead of 0.05 ns on clk (``make eco-trial THREADS=4``, which writes only

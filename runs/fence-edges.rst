@@ -19,7 +19,7 @@ sets 100%.
 Release layout
 --------------
 
-We ran the new target in the default build on the global-route DEF of
+The new target ran in the default build on the global-route DEF of
 run 14, the release run (commit 71b65cd, ``make edge-usage THREADS=4``,
 11 s). Its first table gives run 14's figures again, digit for digit, and
 the target exits 0 as before:

@@ -1,8 +1,8 @@
 Hand-off views of the run 12 layout
 ===================================
 
-Until now the chip got only the GDS of ``hstx``. We built the other views
-of the signed-off layout of run 12 with ``make handoff`` and loaded them
+Until now the chip got only the GDS of ``hstx``. The other views
+of the signed-off layout of run 12 were built with ``make handoff`` and loaded
 once as the chip would with ``make handoff-check``, both at commit 9a1a1a6
 with two threads (four for the router's short session). The layout is the
 final database, DEF and netlist of run 12 (DEF sha256 bd468d64a914), and
@@ -57,7 +57,7 @@ Abstract
 
 The router's own abstract already has antenna lines, unlike the stock one,
 but they are not the ones the chip needs, and its obstructions cover the
-supply straps. We replaced both:
+supply straps. Both were replaced:
 
 =============================  ============================  =================================
 Item                           Router's abstract             Hand-off abstract
@@ -189,5 +189,5 @@ Not checked
 - The SAIF was read by OpenSTA alone. It names cell pins as NET entries,
   which other readers may not take.
 - The Liberty models, like the whole flow, use the kit's revision 0.1.4 of
-  the cell Liberty, while sign-off's timing reads 0.1.3. We did not compare
-  the models with timing on 0.1.3.
+  the cell Liberty, while sign-off's timing reads 0.1.3. The models were not compared
+  with timing on 0.1.3.
