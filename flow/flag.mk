@@ -29,7 +29,10 @@ ECO_START_SCAN = $(ECO_START_DIR)/reports/5_scan_chains.rpt
 # where only fill cells stand.
 ECO_SEARCH_UM = 40
 
-export ECO_SEARCH_UM
+# No new cell stands under a clock wire on Metal1 or Metal2. Only the clock trial turns this off.
+ECO_AVOID_CLOCK_WIRES = 1
+
+export ECO_SEARCH_UM ECO_AVOID_CLOCK_WIRES
 
 # SIGN-OFF AND VIEWS
 override SIGNOFF_CONFIG = signoff/hstx_flag.toml

@@ -226,7 +226,7 @@ proc blocked {x0 y0 x1 y1} {
 
 # Clock wires on Metal1 and Metal2, by row. A new cell under one of them blocks its way to the pins,
 # and the router then moves the clock net: on the first run it did so for two leaf nets of u_cmb and
-# of the table.
+# of the table. ECO_AVOID_CLOCK_WIRES = 0 lifts the rule, for the clock trial only.
 set clock_shapes [dict create]
 set row_bottoms [lsort -integer -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]
 set row_height [[lindex [$block getRows] 0] getBBox]
@@ -287,7 +287,7 @@ proc free_spot {master x y} {
       if {$blocked || $covered != $width || $left ni [lmap fill $fills { [$fill getBBox] xMin }]} continue
       set region [region_at $left [$box yMin] $right [$box yMax]]
       if {$region eq "PARTLY" || [blocked $left [$box yMin] $right [$box yMax]]} continue
-      if {[under_clock [$box yMin] $left $right]} continue
+      if {$::env(ECO_AVOID_CLOCK_WIRES) && [under_clock [$box yMin] $left $right]} continue
       set best [list $distance $left [$box yMin] [$row getOrient] $fills $region]
     }
   }
@@ -449,6 +449,12 @@ foreach name [lsort $rerouted] { puts $list "rerouted $name[expr {[dict exists $
 close $list
 set moved_by_router [llength [lmap name $rerouted { if {[dict exists $touched $name]} continue; set name }]]
 puts "flag-eco: [llength $rerouted] nets with other wires, $moved_by_router of them not touched by the change"
+
+# The clock nets are those of signal type CLOCK. On release 1.1's layout they are exactly the nets that
+# clk and fab_clk reach through buffers and clock gates (2997). A new net could join the tree only by
+# rewiring one of them, which then counts here.
+set moved_clocks [lsort [lmap name $rerouted { if {$name ni $clock_nets} continue; set name }]]
+puts "flag-eco: [llength $moved_clocks] clock nets with other wires"
 puts "flag-eco: router violations $violations, antenna violations $antennas"
 
 # TIMING AFTER
@@ -471,6 +477,11 @@ write_worst_paths $reports/12_flag
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_electrical.rpt
 
 # JUDGEMENT
+# The clock tree stays as it was, wires included, since sign-off's frozen check compares only its cells,
+# places and sinks.
+if {[llength $moved_clocks]} {
+  error "flag-eco: the router moved the wires of [llength $moved_clocks] clock nets: [join $moved_clocks {, }]"
+}
 set misses {}
 dict for {scene figures} $timing_after {
   lassign $figures setup hold

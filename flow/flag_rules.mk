@@ -1,5 +1,5 @@
 # FLAG ECO RULES
-.PHONY: flag-base flag-eco flag-equiv flag-edge-usage flag-route-trial flag-signoff flag-picture flag-source
+.PHONY: flag-base flag-eco flag-equiv flag-edge-usage flag-route-trial flag-clock-trial flag-signoff flag-picture flag-source
 
 # START
 # Release 1.1's layout is built, or found up to date, by the compact build of the same checkout.
@@ -59,6 +59,26 @@ flag-route-trial: $(ECO_TRIAL_START)
 	  || { tail -20 $(BUILD_DIR)/route-trial/trial.log; exit 1; }
 	@grep '^route-judge-trial' $(BUILD_DIR)/route-trial/trial.log
 
+# CLOCK WIRE TRIAL
+# The ECO stage must fail when the router moves a clock net's wire. With new cells allowed under clock
+# wires, as on the first ECO run, the router moves clock leaf nets to reach their pins. The stage runs
+# into a scratch folder, and the trial passes only if it stops on the clock nets.
+CLOCK_TRIAL_DIR = $(BUILD_DIR)/clock-trial
+
+flag-clock-trial: $(ECO_START).odb $(ECO_PATCH_FILE)
+	rm -rf $(CLOCK_TRIAL_DIR)
+	mkdir -p $(CLOCK_TRIAL_DIR)/results $(CLOCK_TRIAL_DIR)/reports
+	@STAGE=12_flag STAGE_IN=$(ECO_START).odb ECO_AVOID_CLOCK_WIRES=0 \
+	  RESULTS_DIR=$(CLOCK_TRIAL_DIR)/results REPORTS_DIR=$(CLOCK_TRIAL_DIR)/reports FINAL_DIR=$(CLOCK_TRIAL_DIR)/final \
+	  $(PNR_RUN) -log $(CLOCK_TRIAL_DIR)/12_flag.log flow/flag_eco.tcl > /dev/null 2>&1; status=$$?; \
+	  verdict=$$(grep -o 'flag-eco: the router moved the wires of .*' $(CLOCK_TRIAL_DIR)/12_flag.log); \
+	  if [ $$status -eq 0 ] || [ -z "$$verdict" ]; then \
+	    tail -20 $(CLOCK_TRIAL_DIR)/12_flag.log; \
+	    echo "flag-clock-trial: the ECO stage did not stop on moved clock wires"; exit 1; \
+	  fi; \
+	  grep '^flag-eco: .* clock nets with other wires' $(CLOCK_TRIAL_DIR)/12_flag.log; \
+	  echo "flag-clock-trial: the stage failed as it must: $$verdict"
+
 # SIGN-OFF
 # Release 1.2's run: the ECO layout and its views, the sign-off command with the ECO's configuration, and
 # the own checks on the ECO layout, with the patched testbench. Every part runs even when one before it
@@ -82,6 +102,7 @@ flag-signoff: gds
 	$(MAKE) --no-print-directory input-antennas || status=1; \
 	$(MAKE) --no-print-directory flag-equiv || status=1; \
 	$(MAKE) --no-print-directory flag-route-trial || status=1; \
+	$(MAKE) --no-print-directory flag-clock-trial || status=1; \
 	exit $$status
 
 # PICTURE
