@@ -707,7 +707,7 @@ netlist and checked its result endpoint by endpoint.
        only proved nets, and the script stops if any named net is not
        proved.
      - derivation log of runs 29 and 30 (three walks, the last with no
-       proposal); equivalence in sign-off and eqcheck
+       proposal); equivalence in sign-off and the equivalence checker
      - passes
    * - G2
      - The release 1.1 bench expects no overrun at the switch point of the

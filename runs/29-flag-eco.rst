@@ -54,7 +54,7 @@ the clock tree's cells, places and sinks and not its wires. A sign-off run
 of the layout, logic, timing and deck groups passed every group it
 finished (slack, equiv, rtl, frozen, clocks, routing, antenna, ir, lvs and
 12 more) before it was stopped in DRC's extra rules once the layout had
-been replaced, and eqcheck proved the ECO's netlist equal to the patched
+been replaced, and the equivalence checker proved the ECO's netlist equal to the patched
 RTL in 13 s.
 
 The fix keeps every new cell from under a clock wire on Metal1 or Metal2,
@@ -92,7 +92,7 @@ flops gated, 24 of 24 bench runs (uncommitted: 6 switch points judged, 3
 with the flag due, at most 29.0 ns after the switch point), 32 of 32
 random-start resets, 27 of 27 checks of the chip-level load, the pin
 table, the fence edges in the ECO's own global route (94.4% at worst), the
-input antennas (55.4 of 200 at worst), eqcheck (equivalent, 8 s) and the
+input antennas (55.4 of 200 at worst), the equivalence checker (equivalent, 8 s) and the
 route judgement trial.
 
 The timing models moved by at most 7.2 ps at the slow corner and 3.2 ps at

@@ -71,7 +71,7 @@ Every own script passed (``make`` exit status 0):
 The power points gave 6.485 mW at full load, 13.6% idle and 25.3% on one
 carrier, the clock check 2.506 / 0.338 ns (clk) and 2.060 / 0.353 ns
 (fab_clk) of insertion and skew at the slow corner, the fence edges 94.4%
-at worst in the ECO's own global route, and eqcheck proved the ECO's
+at worst in the ECO's own global route, and the equivalence checker proved the ECO's
 netlist equal to the patched RTL in 9 s. The pin table of the integration
 notes matches the final DEF.
 
