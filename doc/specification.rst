@@ -741,3 +741,200 @@ change widens, so the share of gated flops is unchanged. There is no new
 flop, so the eight chains and their order stay. The flag crosses to
 ``fab_clk`` through its existing synchronizer, and every new path lies
 inside clk.
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.2's function laid out afresh in release 1.1's
+outline, pins and floorplan, with clusters of spare cells spread over the
+logic so that a later fix can be made in the metal layers alone. The RTL,
+model and testbench are release 1.2's patched copy. The patched RTL is
+synthesized in full with release 1.1's settings and L = 6, so release
+1.2's dead cone is gone: 30,955 logic cells against 31,162 in release 1.1
+and 31,174 in release 1.2 (its 12 new cells on top of release 1.1's).
+
+Macros, the fabric fence and its channel, the pin buffers and diodes, the
+power grid and the clock structure are release 1.1's. The spares are no
+part of the engine. The logic cell count, the utilization, the gating
+share and the power are given with and without them, and the size of the
+engine is always the count without them. The plan below was reviewed
+before its first layout (review rows S1 to S9).
+
+Mix
+~~~
+
+The mix follows the synthesized netlist's own histogram (logic cells,
+buffers and ties aside), with every kind that a small change of control
+logic needs:
+
+==============================  =======  =====  ==============================
+cell                            netlist  share  spares in a cluster
+==============================  =======  =====  ==============================
+sdfrbpq (scan flop with reset)  9,539    30.8%  2 (sdfrbpq_1)
+a22oi_1                         4,431    14.3%  1
+o21ai_1                         2,772    9.0%   1
+inv_1                           2,747    8.9%   2, and 1 inv_4
+nand2_1                         2,295    7.4%   2
+nor2_1                          1,497    4.8%   2
+a21oi_1                         1,035    3.3%   1
+xnor2_1 (xor2_1 490)            1,011    3.3%   1
+nand3_1, nor3_1                 281,292  1.9%   1 each
+and2_1                          462      1.5%   2
+or2_1                           423      1.4%   1
+mux2_1                          3        0.0%   1
+buf_1, buf_4 (buffers)          2,295    n/a    1 each
+dlygate4sd3_1 (hold buffers)    n/a      n/a    1
+tiehi (constant one)            1        n/a    1
+antennanp (diode)               n/a      n/a    2, unconnected
+==============================  =======  =====  ==============================
+
+That is 22 gates and flops, a tiehi and two diodes, 25 spares a cluster.
+The mux2 is rare in the netlist and stays for the select logic that a
+later fix tends to need. The delay cell mends a hold miss that a change
+makes, and the diodes mend an antenna fault of a long new wire, since a
+metal-only change cannot add either. Kinds that the mix lacks are built
+from it: a four-input gate from two-input gates and and2, an inverted
+input from inv_1. Release 1.2's change of 12 cells (nand2 2, inv 1, nor4
+2, nor3 3, nand2b 1, nand3 1, xor2 1, nand4 1) maps onto 24 spares: nand2
+5, inv_1 3, nor2 7, and2 5, or2 3 and xnor2 1, so it draws on four or
+five clusters.
+
+Every spare input is held low by a tie cell of its own cluster
+(sg13g2_tielo, the hold ties), and no spare output is connected. The
+Liberty fanout limit of 8 sets the hold ties: the mix has 51 inputs, so
+seven hold ties, dealt the inputs in turn (seven or eight each). A cluster
+is 32 cells, 103.68 um of cells in three rows, 35.04 x 11.34 um.
+
+Spacing
+~~~~~~~
+
+The reach of a spare is set by the wire it adds on the tightest paths at
+the slow corner. On release 1.2's layout the tightest setup paths end at
+clock-gate enables (u_col.u_cg_unit, +0.727 ns) and at the read registers
+of the memories (+0.739 ns); the read paths are wire alone and never take
+a spare. A change of control logic lands on a gate enable, as release
+1.2's did. From the slow Liberty, with 0.173 fF and 2.07 ohm a micron of
+wire:
+
+===============  =====================  ======================
+cell             delay at 5 fF          added per 100 um wire
+===============  =====================  ======================
+inv_1            0.122 ns               0.12 ns
+nand2_1          0.170 ns               0.15 ns
+a21oi_1          0.215 ns               0.17 ns
+buf_4            0.247 ns               0.023 ns
+===============  =====================  ======================
+
+We allow a spare gate 0.3 ns of added wire on such a path, which leaves
+0.4 ns of the 0.727 ns for the gate delays of the change itself. A
+nand2_1 driving 200 um adds 0.29 ns, so every synthesized logic cell must
+lie within 200 um (Manhattan, from the cell's centre to the centre of the
+cluster) of a complete cluster. A longer run goes through the cluster's
+buf_4. The budget covers one leg only. A change that chains several
+spares, or whose own registers lie far apart, must be timed as a whole,
+and the finder below gives each leg. Release 1.2's loads lay 310 um to
+1.2 mm apart, so no single cluster serves a change of that kind.
+
+The count follows from the reach. At least 2% of the logic cells (620
+gates and flops) must be spares, which is 29 clusters. The clusters are
+first shared among the units in proportion to their cells, 35 in all, and
+more are added where a cell lies farther than the reach. At placement the
+reach is held to 180 um, since repair, the tree builder and legalization
+still move cells afterwards. On the reviewed plan that gives 77 clusters,
+1,694 gates and flops (5.5% of the logic cells) and 2,464 cells with the
+ties and diodes, about 30,200 um2.
+
+Placement
+~~~~~~~~~
+
+``flow/spare_cells.tcl`` (stage 5_spares) runs after global placement and
+scan stitching, and ``flow/spare_plan.py`` plans the clusters:
+
+- The reach counts the cells that synthesis made. Repair, hold and port
+  buffers, which a change never lands on, are left out.
+- Each unit (u_seq, u_in with its FIFO and tables, u_sel, u_col, u_rd and
+  u_cmb) is found by the module path in its cells' names, its clock gates
+  aside, since the first-level gates stand beside the clock pins. Its
+  clusters stand at the centres of a k-means split of its cells' places
+  (Manhattan distance, the first centre the cell nearest the unit's mean,
+  each next one the cell farthest from those chosen). A cell that global
+  placement left over a macro counts from the nearest point of a row.
+- Then, while any synthesized cell lies farther than 180 um from every
+  cluster, a cluster is added at the farthest one.
+- A cluster takes the free spot nearest its target: three adjacent rows
+  (so never in a macro halo, where rows stop), outside placement
+  blockages (so never in the fence channel), 60 um or more from every
+  signal pin, 2 um from the next cluster, and wholly inside the fence of
+  its target or outside all fences. The pin keep-out holds the band where
+  the port buffers and their diodes stand: a diode must lie within 30 um
+  of its pin, and the buffers take the rows behind it. A cluster inside a
+  fence joins its group.
+- The spares are FIRM, so that repair, the tree builder and legalization
+  leave them in place, and dont_touch with their hold nets, so that repair
+  neither sizes, removes nor buffers them.
+
+Flops, scan and clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spare flops are clocked by nothing: their clock, data, scan and reset
+inputs are all held low, so each sits in reset with Q at 0. A spare flop
+behind a clock gate held off would make 154 more sinks spread over every
+cluster, and each branch would lengthen the tree that runs at idle. A
+change that takes a spare flop joins its clock pin to the nearest leaf net
+of the gated clock that its unit uses and its reset to the unit's reset,
+and sign-off then times the one new sink, hold on that leaf included.
+
+Spare flops are in no scan chain. They hold nothing to test, and a chain
+through them would be cut by the change that takes one. A flop taken into
+use stays out of the chains unless that change also splices it into the
+nearest chain.
+
+- The stages' constraint check and the clock check leave a spare flop's
+  clock pin out only while a tie cell drives it (``SPARE_FLOP_PINS``), so
+  a flop that a change takes into use is checked like any other.
+- The gating share counts the logic flops, and gives the spare flops
+  apart and the share with them counted as ungated.
+- The scan shift covers the eight chains of logic flops. The four-state
+  reset run reads the final netlist, spares included, whose flops hold
+  Q at 0 from their held reset. The random-start resets run on the RTL,
+  which has no spares.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later change may touch Via1 and the layers above it. The spares' pins
+are on Metal1, and their hold nets reach them through Via1 from Metal2
+and up (no Metal1 wire on any hold net of the layout), so cutting a tie
+and joining a spare changes Via1 to Metal5 only. Front-end layers, Cont
+and Metal1 stay, as do TopMetal1 and TopMetal2, which carry only the grid.
+A change clears dont_touch on the spares and nets it takes, may not size
+or add cells, and keeps the tree's cells. Its sign-off configuration
+freezes the base layers against release 1.3's final DEF.
+
+Checks
+~~~~~~
+
+- ``make spare-check VARIANT=spare`` reads the final DEF and reports the
+  spares by kind and cluster, free or used, and the largest distance from
+  a synthesized logic cell to a complete cluster. It fails on a spare
+  input not held by a hold tie of its cluster, a hold tie over the fanout
+  limit or driving anything but spares of its cluster, a spare output
+  with a load, a free diode on a net, a spare not FIXED where the plan put
+  it, a cluster short of a kind, or a logic cell beyond 200 um.
+  ``make spare-check-trial`` plants one fault of each kind in copies of
+  the DEF and passes only if the check fails on each.
+- ``make spare-find VARIANT=spare SPARE_REQUEST=FILE`` takes cell kinds,
+  counts and the pins they must reach, and lists the nearest free spares
+  with each leg's wire and the delay that an x1 gate adds over it, marking
+  a leg over the reach. ``tests/spares/release12.txt`` is release 1.2's
+  change remapped onto the mix, with the registers it reads and its three
+  loads in the new layout.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release's own configuration includes the locked limits unchanged,
+keeps the die-area goal of 3,816,000 um2, and adds a frozen table whose
+start is release 1.1's final DEF, with ports, pins, pin order and outline
+kept. The planted fault of release 1.2 (the flag set at the table clear)
+must fail the bench here too.

@@ -25,8 +25,12 @@ if {$routed} {
 
 # SINKS
 # Flops and memories end the tree and count for skew. Clock gate inputs count for insertion only,
-# because each stands a gate delay and a local tree ahead of its own registers.
+# because each stands a gate delay and a local tree ahead of its own registers. Spare flops held by tie
+# cells are clocked by nothing and are left out.
 set leaves [all_registers -clock_pins]
+if {[info exists ::env(SPARE_FLOP_PINS)] && $::env(SPARE_FLOP_PINS) ne ""} {
+  set leaves [lmap pin $leaves { if {[held_spare_clock [get_full_name $pin]]} continue; set pin }]
+}
 set gate_inputs {}
 foreach gate [get_cells -filter "ref_name == $::env(CLOCK_GATE_CELL)" *] {
   foreach pin [get_pins -of_objects $gate] {

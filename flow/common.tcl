@@ -261,10 +261,52 @@ proc read_constraints {} {
   source $::env(RC_FILE)
 }
 
+# A spare flop is clocked by nothing until a change takes it into use. Its clock pin, which
+# SPARE_FLOP_PINS matches, is left out of the constraint and clock checks only while a tie cell (a
+# driver without inputs) holds it.
+proc held_spare_clock {name} {
+  if {![info exists ::env(SPARE_FLOP_PINS)] || $::env(SPARE_FLOP_PINS) eq ""} { return 0 }
+  if {![string match $::env(SPARE_FLOP_PINS) $name]} { return 0 }
+  set inst [[ord::get_db_block] findInst [file dirname $name]]
+  if {$inst eq "NULL"} { return 0 }
+  set iterm [$inst findITerm [file tail $name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach peer [[$iterm getNet] getITerms] {
+    if {![$peer isOutputSignal]} continue
+    set inputs [lmap pin [[$peer getInst] getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+    return [expr {[llength $inputs] == 0}]
+  }
+  return 0
+}
+
 # A gap in the constraints stops the stage.
 proc require_constrained {} {
   set report $::env(REPORTS_DIR)/$::env(STAGE)_check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  if {[info exists ::env(SPARE_FLOP_PINS)] && $::env(SPARE_FLOP_PINS) ne ""} {
+    set handle [open $report]
+    set lines [split [string trimright [read $handle] "\n"] "\n"]
+    close $handle
+    set kept {}
+    set heading ""
+    set spares 0
+    foreach line $lines {
+      if {![string match " *" $line]} {
+        set heading $line
+        continue
+      }
+      if {[held_spare_clock [string trim $line]]} {
+        incr spares
+        continue
+      }
+      if {$heading ne ""} { lappend kept $heading; set heading "" }
+      lappend kept $line
+    }
+    set handle [open $report w]
+    if {[llength $kept]} { puts $handle [join $kept "\n"] }
+    close $handle
+    puts "check_setup: $spares clock pins of spare flops held by tie cells left out"
+  }
   if {[file size $report] > 0} {
     error "the constraints leave gaps, see $report"
   }

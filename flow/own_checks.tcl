@@ -32,18 +32,35 @@ close $handle
 if {$netlist_cells == 0} { error "$::env(NETLIST) holds no cell" }
 set utilization [expr {100.0 * $netlist_area / $core_area}]
 
-# The layout's own cells, fill and taps aside, for comparison.
+# The layout's own cells, fill and taps aside, for comparison. Spare cells (SPARE_CELLS) are counted
+# apart, since they are no part of the engine.
+set spare_pattern ""
+if {[info exists ::env(SPARE_CELLS)]} { set spare_pattern $::env(SPARE_CELLS) }
+proc is_spare {inst} {
+  return [expr {$::spare_pattern ne "" && [string match $::spare_pattern [$inst getName]]}]
+}
 set placed_area 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_ANTENNACELL}} continue
-  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set placed_area [expr {$placed_area + $area}]
+  if {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  }
 }
 set placed_utilization [expr {100.0 * $placed_area / $core_area}]
 
 puts [format "utilization: %.2f %% = %.0f um2 of %d cells in %s over a core of %.0f um2 (%.2f x %.2f um) in %s" \
   $utilization $netlist_area $netlist_cells $::env(NETLIST) $core_area [um [$core dx]] [um [$core dy]] $layout]
 puts [format "utilization of the layout's own cells, fill and taps aside: %.2f %%" $placed_utilization]
+if {$spare_pattern ne ""} {
+  puts [format "utilization: spares %d cells, %.0f um2; the layout's own cells without them %.2f %%" \
+    $spare_cells $spare_area [expr {100.0 * ($placed_area - $spare_area) / $core_area}]]
+}
 
 # CLOCK GATING
 # A flop counts as gated when its clock pin traces back through buffers and inverters alone to the
@@ -96,13 +113,19 @@ proc net_source {net} {
   return $found
 }
 
+# Spare flops are clocked by nothing and are counted apart.
 set flops 0
 set gated 0
+set spare_flops 0
 array set ungated_by {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL"} { error "clock pin [get_full_name $pin] is not in the database" }
   if {[[[$iterm getInst] getMaster] isBlock]} continue
+  if {[is_spare [$iterm getInst]]} {
+    incr spare_flops
+    continue
+  }
   incr flops
   set source [net_source [$iterm getNet]]
   if {[string match "gate *" $source]} {
@@ -121,6 +144,10 @@ set limit $::env(GATING_MIN)
 
 puts [format "gating: %.2f %% = %d of %d flops behind %d clock gates in %s (limit %s %%)" \
   $share $gated $flops $gates $layout $limit]
+if {$spare_pattern ne ""} {
+  puts [format "gating: %d spare flops left out, clocked by nothing; counted as ungated the share would be %.2f %%" \
+    $spare_flops [expr {100.0 * $gated / ($flops + $spare_flops)}]]
+}
 foreach key [lsort [array names ungated_by]] {
   puts [format "gating: ungated %5d  %s" $ungated_by($key) $key]
 }

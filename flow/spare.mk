@@ -1,0 +1,65 @@
+# SPARE-CELL REVISION (RELEASE 1.3)
+# Release 1.2's function laid out afresh in release 1.1's outline, pins and floorplan, with clusters of
+# spare cells for later changes in the metal layers alone. The sources are release 1.2's patched copy.
+include flow/compact.mk
+override BUILD_ROOT = build/spare
+
+# PATCHED SOURCES
+# The same patches as release 1.2, applied to a copy of this build's own whenever make reads this file.
+ECO_SOURCE  = build/spare/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_STATUS := $(shell flow/eco_source.sh $(ECO_SOURCE) $(ECO_PATCHES) 2>&1)
+ifneq ($(lastword $(ECO_SOURCE_STATUS)),ok)
+  $(error eco-source: $(ECO_SOURCE_STATUS))
+endif
+override DESIGN_JSON = $(ECO_SOURCE)/design.json
+
+# SPARE CELLS
+# The plan is derived in the specification's section on spare cells. Each cluster holds SPARE_MIX (cell
+# and count), in SPARE_ROWS rows, and its inputs are held low by SPARE_HOLD_TIE cells, dealt in turn so
+# that none holds more than SPARE_TIE_FANOUT. The antenna diodes of the mix stay unconnected. The clusters
+# are spread over SPARE_UNITS in proportion to their synthesized cells, clock gates aside, SPARE_CLUSTERS
+# of them at least, and more are added until every synthesized cell lies within SPARE_REACH um of a
+# cluster's centre, less SPARE_PLACE_MARGIN at placement for the moves that come later. No cluster stands
+# within SPARE_PIN_KEEPOUT um of a signal pin, where the port buffers and their diodes go.
+SPARE_MIX = sg13g2_sdfrbpq_1 2 sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1 \
+            sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 2 sg13g2_or2_1 1 sg13g2_nand3_1 1 \
+            sg13g2_nor3_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
+            sg13g2_a22oi_1 1 sg13g2_dlygate4sd3_1 1 sg13g2_tiehi 1 sg13g2_antennanp 2
+SPARE_HOLD_TIE     = sg13g2_tielo
+SPARE_TIE_FANOUT   = 8
+SPARE_UNITS        = u_sel u_cmb u_in u_col u_rd u_seq
+SPARE_CLUSTERS     = 35
+SPARE_REACH        = 200
+SPARE_PLACE_MARGIN = 20
+SPARE_ROWS         = 3
+SPARE_PIN_KEEPOUT  = 60
+SPARE_GAP          = 2
+
+export SPARE_MIX SPARE_HOLD_TIE SPARE_TIE_FANOUT SPARE_UNITS SPARE_CLUSTERS SPARE_REACH SPARE_PLACE_MARGIN
+export SPARE_ROWS SPARE_PIN_KEEPOUT SPARE_GAP
+
+# Spare flops are clocked by nothing, so the stages' check of the constraints leaves their clock pins out.
+export SPARE_FLOP_PINS = spare_*_k*/CLK
+
+# The own counts give the utilization and the gating share without the spares, and the spares apart.
+export SPARE_CELLS = spare_*
+
+# The spares are placed after scan stitching, so that no chain takes a spare flop.
+override stage_inputs_6_place = flow/place.tcl $(RESULTS_DIR)/5_spares.odb
+stage_inputs_5_spares = flow/spare_cells.tcl $(RESULTS_DIR)/5_scan_stitch.odb flow/spare_plan.py
+
+# SIGN-OFF AND VIEWS
+override SIGNOFF_CONFIG     = signoff/hstx_spare.toml
+override VIEWS_DIR          = views/spare
+override SIGNOFF_OWN_CHECKS = input-antennas spare-check spare-check-trial
+
+# TESTBENCH
+TB_SOURCE        = $(ECO_SOURCE)/tb
+TB_RUNS          = workload peak idle onecarrier mixed ratematch latest reset_clk reset_fab reset_both errors uncommitted
+TB_DIR           = build/spare/tb
+TB_DESIGN        = $(DESIGN_JSON)
+RESET_X_DESIGN   = $(DESIGN_JSON)
+RESET_SEEDS_BIN  = build/spare/tb/obj/hstx_rules_tb
+
+VARIANT_RULES = flow/spare_rules.mk
