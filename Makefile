@@ -189,19 +189,24 @@ endef
 signoff-bench:
 	$(call signoff_partial,--only $(SIGNOFF_BENCH) --out $(SIGNOFF_OUT)/ci-bench,ci-bench)
 
-.PHONY: ci-benches ci-bench-release ci-bench-flag
-ci-benches: ci-bench-release ci-bench-flag
+.PHONY: ci-benches ci-bench-release ci-bench-flag ci-bench-spare
+ci-benches: ci-bench-release ci-bench-spare
 ci-bench-release:
 	$(MAKE) --no-print-directory signoff-bench THREADS=7
 ci-bench-flag:
 	$(MAKE) --no-print-directory signoff-bench VARIANT=flag THREADS=7
+ci-bench-spare:
+	$(MAKE) --no-print-directory signoff-bench VARIANT=spare THREADS=7
 
 signoff-early: $(RESULTS_DIR)/6_place.odb
 	$(call signoff_partial,--early $(RESULTS_DIR)/6_place.def --out $(SIGNOFF_OUT)/ci-early,ci-early)
 
 # CONTINUOUS INTEGRATION
 # Each step runs only if every step before it passed. The sign-off bench and mutants of the release and
-# of release 1.2's patched copy run side by side, on seven threads each.
+# of the patched copy run side by side, on seven threads each. Releases 1.2 and 1.3 share the patched
+# sources, so the copy's bench runs once, in the release 1.3 build. The release, the compact derivative
+# and release 1.3 are each placed, proved and checked early. Release 1.3's spares are checked at
+# placement, against planted faults too.
 ci:
 	$(MAKE) model-test
 	$(MAKE) vectors-check
@@ -209,6 +214,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) bench-rules-check
 	$(MAKE) reset-seeds
+	$(MAKE) unit-in VARIANT=spare
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early
@@ -219,6 +225,12 @@ ci:
 	$(MAKE) signoff-early VARIANT=compact
 	$(MAKE) check-floorplan VARIANT=compact
 	$(MAKE) feed-points-check VARIANT=compact
+	$(MAKE) place VARIANT=spare
+	$(MAKE) equiv VARIANT=spare
+	$(MAKE) signoff-early VARIANT=spare
+	$(MAKE) check-floorplan VARIANT=spare
+	$(MAKE) spare-check VARIANT=spare SPARE_CHECK_DEF=build/spare/flow/results/6_place.def
+	$(MAKE) spare-check-trial VARIANT=spare SPARE_CHECK_DEF=build/spare/flow/results/6_place.def
 
 # SIGN-OFF
 # Rebuilds the layout to GDS through the ECO stage, builds the hand-off views, runs the sign-off command

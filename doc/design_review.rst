@@ -822,3 +822,118 @@ Findings from reading release 1.1
        models' pin capacitance. The models include the wire.
      - integration notes, clock pin loads (run 28)
      - passes
+
+Spare-cell plan review
+----------------------
+
+The plan of the specification's section "Release 1.3: spare cells" was
+read by a reviewer who had no part in it, with the first trial layout of
+its scripts (trial 1, 84 clusters of two rows and a 25 um pin keep-out)
+to test the claims on. Every finding was fixed before the layout judged
+for the release (trial 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The planted-fault trial looked for ``+ FIRM`` in the DEF, which
+       writes every spare as FIXED, so it stopped at its third fault and
+       never planted the fourth. A fault that cannot be planted stopped
+       the trial instead of counting as a miss.
+     - serious
+     - The faults find a placement of any status, a fault that cannot be
+       planted counts as missed and the rest still run, and three faults
+       were added: a hold tie over the fanout limit, a hold tie that also
+       drives a logic pin and a logic cell beyond the reach.
+     - ``make spare-check-trial VARIANT=spare``: 7 of 7 caught on trial 2
+     - passes
+   * - S2
+     - The 25 um pin keep-out let the reach loop put a cluster in the
+       fabric slot 27.9 um from the ``fab_clk`` pin, which pushed 17 input
+       diodes below it. The input antenna check then failed, with 58 of 81
+       inputs having a diode at the pin and ``fab_data[4]`` at 161.6.
+     - serious
+     - The keep-out is 60 um, the diode reach of 30 um and the port
+       buffers' rows behind it. A cluster whose fence has no room left
+       (the sequencer's column near its pins) stands at the nearest spot
+       outside the fences.
+     - ``make input-antennas VARIANT=spare`` on trial 2
+     - see run record
+   * - S3
+     - The finder ranked spares by distance to the loads alone, so it took
+       spares beside the unit gate in the sequencer's column, 1.1 mm from
+       the request logic, and its request named no source. One spare lay
+       274 um from its load without a warning.
+     - serious
+     - The request names the registers that the change reads and its
+       loads, the unit gate's enable at the head of its inverter chain
+       (``chain:``). The finder gives each leg, the delay that an x1 gate
+       adds over it and marks a leg over the reach.
+     - ``make spare-find VARIANT=spare`` on trial 2 (run record)
+     - passes
+   * - S4
+     - Nothing shows that a metal-only change works on this layout, and
+       the check measures the reach to complete clusters only, so release
+       1.4 fails it once a cluster has a spare in use.
+     - serious
+     - The specification now states the masks a later change may touch,
+       the frozen base layers, clearing dont_touch and no new cells. The
+       reach with spares in use and a trial metal-only change are left to
+       release 1.4's plan.
+     - specification, Metal-only changes
+     - open
+   * - S5
+     - Clock gates were counted in their units, so the first-level gates
+       beside the clock pins seeded three clusters in the sequencer's
+       column, 553 to 608 um from their units' flops, and repair buffers
+       counted for the reach.
+     - moderate
+     - The units leave out clock gates, and the reach counts only the
+       cells that synthesis made. One cluster stands in the column, for
+       u_seq.
+     - stage report ``5_spares.rpt`` of trial 2
+     - passes
+   * - S6
+     - The count was derived from 2% (33 clusters) while the reach set 84,
+       the check's share counted buffers and ties in its denominator, and
+       the 0.3 ns budget covers one leg of a change only.
+     - moderate
+     - The specification gives the count, cells and area as built, the
+       check counts gates and flops against the 30,955 synthesized logic
+       cells, and the budget is stated per leg with the whole change to be
+       timed.
+     - ``make spare-check VARIANT=spare`` (5.47%)
+     - passes
+   * - S7
+     - The mix lacked three-input gates, a second and2, a delay cell for
+       hold and diodes for antennas, which a metal-only change cannot add.
+     - moderate
+     - Added nand3_1, nor3_1, a second and2_1, dlygate4sd3_1 and two
+       unconnected antennanp to every cluster. mux2_1 stays, since the
+       select logic of a fix needs it.
+     - specification, Mix; spare check kinds
+     - passes
+   * - S8
+     - The constraint and clock checks left out spare clock pins by name,
+       so a spare flop taken into use would stay out of the skew figures
+       and an unclocked one would be hidden.
+     - moderate
+     - A spare clock pin is left out only while a tie cell drives it.
+     - stage constraint checks and ``11_eco_clocks.rpt`` of trial 2
+     - passes
+   * - S9
+     - The place test allowed about 32 um around a cluster's own median,
+       accepted PLACED, and the hold ties took eight, eight, eight, eight,
+       eight and two inputs.
+     - minor
+     - The check compares every spare with the stage's plan exactly and
+       requires FIXED, and the inputs are dealt to the ties in turn.
+     - ``make spare-check-trial VARIANT=spare`` (scattered fault)
+     - passes

@@ -416,11 +416,18 @@ for {set number 0} {$number < [llength $chain_clocks]} {incr number} {
   if {[string match *stage1_q* [$last getName]]} { finding "chain $number ends on [$last getName]" }
   if {![reaches_port $net "scan_out\[$number\]"]} { finding "chain $number does not reach scan_out\[$number\]" }
 }
+# Spare flops (SPARE_CELLS) are held by tie cells and stand in no chain.
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[info exists ::env(SPARE_CELLS)] && [string match $::env(SPARE_CELLS) [$inst getName]]} {
+    if {[string match sg13g2_sdf* $master]} { incr spare_flops }
+    continue
+  }
   if {[string match sg13g2_sdf* $master]} { incr flops } elseif {[regexp {^sg13g2_df} $master]} { finding "[$inst getName] is no scan flop" }
 }
+if {$spare_flops} { puts "spare flops outside the chains: $spare_flops" }
 if {$flops != $on_chain} { finding "$on_chain of $flops scan flops are on chains" }
 
 # VERDICT
