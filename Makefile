@@ -214,7 +214,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) bench-rules-check
 	$(MAKE) reset-seeds
-	$(MAKE) unit-in VARIANT=spare
+	$(MAKE) unit-in-patched VARIANT=spare
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early

@@ -204,11 +204,12 @@ nothing and sets the overrun flag.
 
 In release 1.2 a TTI whose table holds at least one accepted carrier or
 user descriptor but no commit at its switch point also sets the overrun
-flag there. It still goes on air with every code off. A TTI with no
-accepted descriptor and no commit sets nothing, and a commit that comes
-after the switch point sets the flag again, which shows as the same set.
-``rst_n`` empties the table, so a TTI cut by it sets nothing, while
-``fab_rst_n`` leaves the table and the rule applies to what it holds.
+flag there. A carrier descriptor alone is enough. It still goes on air
+with every code off. A TTI with no accepted descriptor and no commit sets
+nothing, even when descriptors for it were ignored as malformed. A commit
+that comes after the switch point sets the flag again, which shows as the
+same set. ``rst_n`` empties the table, so a TTI cut by it sets nothing,
+while ``fab_rst_n`` leaves the table and the rule applies to what it holds.
 Releases 1.0 and 1.1 set no flag for a TTI without its commit.
 
 Bursts and the build
@@ -252,9 +253,7 @@ Error flags
 
 ``fab_err`` holds four sticky flags, each set by the events below and
 cleared by a clear packet whose mask bit is set. A flag set in the same
-cycle as its clear stays set. ``rst_n`` clears all four. The flags are
-registered on ``fab_clk`` through two-flop synchronizers, so they show at
-most four ``fab_clk`` cycles (50 ns) after the event.
+cycle as its clear stays set. ``rst_n`` clears all four.
 
 ===  =========  =============================================================
 bit  flag       set by
@@ -267,6 +266,45 @@ bit  flag       set by
 2    strobe     a missing or misplaced ``tm_frame`` or ``tm_tti``
 3    dropped    a burst that matched no open build, block or word position
 ===  =========  =============================================================
+
+Flag timing
+~~~~~~~~~~~
+
+The flag register is in the ``clk`` domain. An event in cycle E sets its
+flag there at rising edge E + 1 of ``clk``, and each flag reaches
+``fab_err`` through its own two-flop synchronizer on ``fab_clk``. For a TTI
+left without its commit, E is the switch-point cycle S, 1,036 cycles before
+the tick of the TTI's first chip on carrier 0, so the flag is registered at
+edge S + 1.
+
+We count the rising ``fab_clk`` edges that come after ``clk`` edge E + 1.
+An edge at the same instant as E + 1 does not count, because the
+synchronizer still takes the old value there. ``fab_err`` changes at the
+following edge:
+
+========  ====  ==============================================================
+bound     edge  reason
+========  ====  ==============================================================
+earliest  2     the first edge can only load the synchronizer's first flop
+RTL       2
+latest    3     the first flop misses the first edge when the new level
+                reaches it inside its setup time, and takes it at the second,
+                because the crossing's path is held to 9.3 ns, less than
+                one ``fab_clk`` period
+========  ====  ==============================================================
+
+A flag therefore never shows sooner than one ``fab_clk`` cycle (12.5 ns)
+after edge E + 1, and always shows within four ``fab_clk`` cycles (50 ns) of
+the start of cycle E. The cycle of a packet's event cannot be seen at the
+ports, so for packets only the four-cycle figure applies.
+
+``fab_rst_n`` resets the synchronizers and not the flag register. While it
+is asserted ``fab_err`` reads 0000, and a flag set meanwhile, for example at
+a switch point inside the reset, is kept in the register. After
+``fab_rst_n`` rises, the synchronizers leave reset at the second rising
+``fab_clk`` edge and ``fab_err`` shows the register again at the fourth. A
+flag set shortly before the release shows at the later of that fourth edge
+and its own edge from the table above.
 
 Resets
 ------

@@ -11,6 +11,9 @@ scratch=$(mktemp -d "${TMPDIR:-/tmp}/eco_source.XXXXXX")
 trap 'rm -rf "$scratch"' EXIT
 mkdir -p "$scratch/src"
 cp -r rtl tb model design.json "$scratch/src/"
+# u_in's unit bench comes along, because the change lies in u_in
+mkdir -p "$scratch/src/tests/unit"
+cp -r tests/unit/in "$scratch/src/tests/unit/"
 rm -rf "$scratch/src/model/__pycache__" "$scratch/src/model/hstx_model/__pycache__" "$scratch/src/model/tests/__pycache__"
 for file in "$@"; do
   if ! patch -d "$scratch/src" -p1 --quiet --no-backup-if-mismatch < "$file" > "$scratch/patch.log" 2>&1; then

@@ -45,3 +45,12 @@ spare-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
 	  $(VIEW_RUN) flow/spare_picture.tcl > $(LOG_DIR)/picture_spare.log 2>&1 || (tail -20 $(LOG_DIR)/picture_spare.log; exit 1)
 	@grep '^picture' $(LOG_DIR)/picture_spare.log
 	@test -s $(PICTURE_DIR)/spare-clusters.png || { echo "picture: spare-clusters.png is missing"; exit 1; }
+
+# FROZEN START
+# Sign-off compares the outline and pins with release 1.1's final DEF, which the compact build of the
+# same checkout rebuilds or finds up to date.
+.PHONY: spare-start
+spare-start:
+	$(MAKE) --no-print-directory VARIANT=compact gds THREADS=$(THREADS)
+
+signoff: spare-start
