@@ -823,6 +823,79 @@ Findings from reading release 1.1
      - integration notes, clock pin loads (run 28)
      - passes
 
+Findings from reading release 1.2
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - H1
+     - The README, this table, the flow notes and the records of runs 29
+       and 31 named the team's equivalence tool outside ``tools/``.
+     - minor
+     - Those files speak of the equivalence checker. The tool's name
+       stands in ``tools/`` only.
+     - a search of the repository outside ``tools/``
+     - passes
+   * - H2
+     - The u_in unit bench never ran on the patched RTL, although the
+       change lies in u_in (run 31, not checked).
+     - moderate
+     - The copy takes the unit bench too, ``eco/unit_in.patch`` drives the
+       new ``seq_switch`` input and expects the flag where the new rule
+       sets it (the repeated resets after a pass without its commit), and
+       a last section runs five switch points (no commit, carriers alone,
+       all refused, empty table, commit alone). ``make unit-in-patched``
+       runs it, in CI. On release 1.1's logic it fails with 14 errors.
+     - ``make unit-in-patched VARIANT=spare``
+     - passes
+   * - H3
+     - The ECO stage printed the clock nets that the router moved but did
+       not fail on one, while sign-off's frozen check compares the tree's
+       cells, places and sinks, not its wires.
+     - moderate
+     - The stage stops when any clock net's wire differs from the start
+       and names the nets. Release 1.2's final DEF is unchanged.
+     - ``make flag-clock-trial VARIANT=flag``: with new cells allowed under
+       clock wires (run 29's placement) the stage stops on
+       ``clknet_leaf_1_u_in_u_table__0030_`` and
+       ``clknet_leaf_2_u_cmb__1469_``
+     - passes
+   * - H4
+     - No run sent a TTI with carrier descriptors only and no commit, or
+       one whose descriptors were all refused, the two edges of the new
+       rule.
+     - moderate
+     - The ``uncommitted`` run goes on for three TTIs: carriers 1 and 2
+       alone (flag due), three descriptors refused as malformed (no flag),
+       and a carrier with its user and no commit under ``fab_rst_n``. On
+       release 1.1's RTL it fails with 10 errors, and a rule that counts
+       refused headers fails the second TTI.
+     - patched bench, run ``uncommitted``; sign-off bench of release 1.3
+     - passes
+   * - H5
+     - The interface note gave no ``clk`` edge for the four ``fab_clk``
+       cycles, no lower bound on when a flag shows, and nothing on
+       ``fab_err`` while ``fab_rst_n`` overlaps a switch point.
+     - moderate
+     - The note's section Flag timing counts ``fab_clk`` edges after
+       ``clk`` edge E + 1 (earliest 2, RTL 2, latest 3) and states that
+       ``fab_err`` reads 0000 under ``fab_rst_n``, keeps the flag and shows
+       it at the fourth edge after the release. The bench checks each at
+       every switch point where the flag is due. A one-flop synchronizer,
+       a rule five cycles late, a lower bound raised to 3, the reset edge
+       set to 3 or 5 and a synchronizer reset from the ``clk`` side each
+       fail it. No input reaches the latest bound.
+     - patched bench, run ``uncommitted``
+     - passes
+
 Spare-cell plan review
 ----------------------
 
