@@ -14,6 +14,14 @@ ifneq ($(lastword $(ECO_SOURCE_STATUS)),ok)
 endif
 override DESIGN_JSON = $(ECO_SOURCE)/design.json
 
+# PINS
+# The pins and their order are release 1.1's. Stage 1_pins puts every signal pin where release 1.1's
+# floorplan put it, since pin placement follows the netlist and the patched netlist moved 117 of them.
+SPARE_PIN_SOURCE = build/compact/flow/results/1_floorplan.def
+stage_inputs_1_pins = flow/spare_pins.tcl $(RESULTS_DIR)/1_floorplan.odb $(SPARE_PIN_SOURCE)
+override stage_inputs_2_pdn = flow/pdn.tcl $(RESULTS_DIR)/1_pins.odb
+export SPARE_PIN_SOURCE
+
 # SPARE CELLS
 # The plan is derived in the specification's section on spare cells. Each cluster holds SPARE_MIX (cell
 # and count), in SPARE_ROWS rows, and its inputs are held low by SPARE_HOLD_TIE cells, dealt in turn so

@@ -1,6 +1,13 @@
 # SPARE-CELL REVISION RULES
 .PHONY: spare-check spare-check-trial spare-find spare-source spare-picture
 
+# RELEASE 1.1'S PINS
+# The compact build of the same checkout writes release 1.1's floorplan, or finds it up to date.
+$(eval $(call stage_rules,1_pins))
+
+$(SPARE_PIN_SOURCE): FORCE
+	@$(MAKE) --no-print-directory VARIANT=compact $(SPARE_PIN_SOURCE:.def=.odb) THREADS=$(THREADS)
+
 # SPARE CLUSTERS
 $(eval $(call stage_rules,5_spares))
 
