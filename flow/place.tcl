@@ -9,9 +9,14 @@ set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 if {[llength $gates]} { set_dont_touch $gates }
 
 # ELECTRICAL REPAIR
-# Slew, capacitance and fanout repair also builds the buffer tree of scan_en.
+# Slew, capacitance and fanout repair also builds the buffer tree of scan_en. A variant may cap the
+# length of an unbuffered wire (REPAIR_MAX_WIRE, um).
+set wire_limit {}
+if {[info exists ::env(REPAIR_MAX_WIRE)] && $::env(REPAIR_MAX_WIRE) ne ""} {
+  set wire_limit [list -max_wire_length $::env(REPAIR_MAX_WIRE)]
+}
 estimate_parasitics -placement
-repair_design
+repair_design {*}$wire_limit
 join_fences
 pull_into_fences
 detailed_placement
@@ -19,7 +24,7 @@ detailed_placement
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_design
+repair_design {*}$wire_limit
 join_fences
 pull_into_fences
 detailed_placement

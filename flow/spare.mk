@@ -47,6 +47,15 @@ SPARE_GAP          = 2
 export SPARE_MIX SPARE_HOLD_TIE SPARE_TIE_FANOUT SPARE_UNITS SPARE_CLUSTERS SPARE_REACH SPARE_PLACE_MARGIN
 export SPARE_ROWS SPARE_PIN_KEEPOUT SPARE_GAP
 
+# REPAIR MARGIN
+# A spare leg may add 0.3 ns to a path, so placement and tree repair leave 0.4 ns of setup margin where
+# the release leaves 0.05 ns. With release 1.1's pins, u_seq's paths to u_cmb's unit gate enable ran
+# 1.3 mm from x1 inverters, which the estimate at placement took for fast enough, and ended at +0.33 ns
+# and, with the margin alone, +0.38 ns. No wire now runs more than 600 um, three reaches, before a
+# buffer. At 400 um the extra buffers lengthened clk's tree to 2.61 ns of the 2.7 ns allowed.
+override SETUP_SLACK_MARGIN = 0.4
+export REPAIR_MAX_WIRE = 600
+
 # Spare flops are clocked by nothing, so the stages' check of the constraints leaves their clock pins out.
 export SPARE_FLOP_PINS = spare_*_k*/CLK
 
