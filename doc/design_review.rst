@@ -902,8 +902,8 @@ Spare-cell plan review
 The plan of the specification's section "Release 1.3: spare cells" was
 read by a reviewer who had no part in it, with the first trial layout of
 its scripts (trial 1, 84 clusters of two rows and a 25 um pin keep-out)
-to test the claims on. Every finding was fixed before the layout judged
-for the release (trial 2).
+to test the claims on (run 32). Every finding was fixed before the next
+layout (run 33), and the release's layout (run 38) keeps the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -925,7 +925,7 @@ for the release (trial 2).
        planted counts as missed and the rest still run, and three faults
        were added: a hold tie over the fanout limit, a hold tie that also
        drives a logic pin and a logic cell beyond the reach.
-     - ``make spare-check-trial VARIANT=spare``: 7 of 7 caught on trial 2
+     - ``make spare-check-trial VARIANT=spare``: 7 of 7 caught
      - passes
    * - S2
      - The 25 um pin keep-out let the reach loop put a cluster in the
@@ -937,8 +937,9 @@ for the release (trial 2).
        buffers' rows behind it. A cluster whose fence has no room left
        (the sequencer's column near its pins) stands at the nearest spot
        outside the fences.
-     - ``make input-antennas VARIANT=spare`` on trial 2
-     - see run record
+     - ``make input-antennas VARIANT=spare``: 58.5 of 200 at worst, 78 of
+       81 inputs with a diode at the pin (run 37's layout)
+     - passes
    * - S3
      - The finder ranked spares by distance to the loads alone, so it took
        spares beside the unit gate in the sequencer's column, 1.1 mm from
@@ -949,7 +950,7 @@ for the release (trial 2).
        loads, the unit gate's enable at the head of its inverter chain
        (``chain:``). The finder gives each leg, the delay that an x1 gate
        adds over it and marks a leg over the reach.
-     - ``make spare-find VARIANT=spare`` on trial 2 (run record)
+     - ``make spare-find VARIANT=spare`` (run records of runs 32 to 38)
      - passes
    * - S4
      - Nothing shows that a metal-only change works on this layout, and
@@ -957,11 +958,15 @@ for the release (trial 2).
        1.4 fails it once a cluster has a spare in use.
      - serious
      - The specification now states the masks a later change may touch,
-       the frozen base layers, clearing dont_touch and no new cells. The
-       reach with spares in use and a trial metal-only change are left to
-       release 1.4's plan.
-     - specification, Metal-only changes
-     - open
+       the frozen base layers, clearing dont_touch and no new cells.
+       ``make spare-eco-trial`` makes a change in the metal layers alone
+       on the final layout (two spare inverters in series ahead of the
+       flag register's D, their ties cut, five nets routed again) and
+       sign-off's frozen check of the base layers passes it; a spare moved
+       by one site fails the trial. The reach with spares in use is left
+       to release 1.4's plan.
+     - ``make spare-eco-trial VARIANT=spare`` (run record of run 38)
+     - open (reach with spares in use)
    * - S5
      - Clock gates were counted in their units, so the first-level gates
        beside the clock pins seeded three clusters in the sequencer's
@@ -969,9 +974,10 @@ for the release (trial 2).
        counted for the reach.
      - moderate
      - The units leave out clock gates, and the reach counts only the
-       cells that synthesis made. One cluster stands in the column, for
-       u_seq.
-     - stage report ``5_spares.rpt`` of trial 2
+       cells that synthesis made. Two clusters stand in the column on run
+       38's layout: u_seq's, and one of u_cmb's, whose centre fell at the
+       column's top with 227 cells nearest it.
+     - stage report ``5_spares.rpt`` of runs 33 and 38
      - passes
    * - S6
      - The count was derived from 2% (33 clusters) while the reach set 84,
@@ -999,7 +1005,7 @@ for the release (trial 2).
        and an unclocked one would be hidden.
      - moderate
      - A spare clock pin is left out only while a tie cell drives it.
-     - stage constraint checks and ``11_eco_clocks.rpt`` of trial 2
+     - the stages' constraint checks and ``11_eco_clocks.rpt``
      - passes
    * - S9
      - The place test allowed about 32 um around a cluster's own median,

@@ -23,6 +23,14 @@ mkdir -p "$work" || fail "cannot make $work"
 echo "scan-shift: netlist $netlist"
 echo "scan-shift: chains from $chain_report"
 
+# SPARE FLOPS
+# Spare flops (SPARE_CELLS) stand in no chain and are held in reset by tie cells, so they are counted
+# and shift nothing.
+if [ -n "${SPARE_CELLS:-}" ]; then
+  spares=$(grep -c -E "^ *sg13g2_sdf[a-z0-9_]* +\\\\?${SPARE_CELLS%\*}" "$netlist")
+  echo "scan-shift: $spares spare flops in the netlist, held in reset and in no chain"
+fi
+
 # CHAIN LENGTHS
 # Every line but the header must be a chain with a positive length, and every chain must be there once.
 lengths=$(awk -v chains="$chains" -F'\t' '

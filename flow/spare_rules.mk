@@ -61,3 +61,26 @@ spare-start:
 	$(MAKE) --no-print-directory VARIANT=compact gds THREADS=$(THREADS)
 
 signoff: spare-start
+
+# METAL-ONLY TRIAL
+# A change made in the metal layers alone on the final layout: two spare inverters of the nearest cluster
+# go in series ahead of SPARE_TRIAL_LOAD's pin, their ties cut. The stage fails if a cell is added,
+# removed, moved or resized, or a clock wire moves, and sign-off's frozen check then compares the base
+# layers of the result with the final layout's. The trial writes only to SPARE_TRIAL_DIR.
+SPARE_TRIAL_DIR  = $(BUILD_DIR)/spare-trial
+SPARE_TRIAL_LOAD = u_in.flags_q\[0\]$$_DFF_PP0_
+SPARE_TRIAL_PIN  = D
+SPARE_TRIAL_MOVE = 0
+
+.PHONY: spare-eco-trial
+spare-eco-trial: $(FINAL_DIR)/$(DESIGN_TOP).def
+	rm -rf $(SPARE_TRIAL_DIR)
+	mkdir -p $(SPARE_TRIAL_DIR)
+	STAGE=spare_trial STAGE_IN=$(FINAL_DIR)/$(DESIGN_TOP).odb TRIAL_DIR=$(SPARE_TRIAL_DIR) \
+	  TRIAL_LOAD='$(SPARE_TRIAL_LOAD)' TRIAL_PIN=$(SPARE_TRIAL_PIN) TRIAL_MOVE=$(SPARE_TRIAL_MOVE) \
+	  $(PNR_RUN) -log $(SPARE_TRIAL_DIR)/trial.log flow/spare_eco_trial.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SPARE_TRIAL_DIR)/trial.log; exit 1; }
+	@grep '^spare-eco-trial' $(SPARE_TRIAL_DIR)/trial.log
+	signoff run signoff/hstx_spare_trial.toml --only frozen -j $(THREADS) --out $(SPARE_TRIAL_DIR)/signoff \
+	  > $(SPARE_TRIAL_DIR)/signoff.log 2>&1; grep -E '^(PASS|FAIL|SIGNOFF)|fail ' $(SPARE_TRIAL_DIR)/signoff.log; \
+	  grep -q '^PASS  frozen' $(SPARE_TRIAL_DIR)/signoff.log

@@ -170,6 +170,10 @@ Records:
 - Runs 29 and 30: release 1.2, the ECO that adds the overrun flag of a TTI
   without its commit to run 28's layout, and its record run; run 31 is its
   release run. ``eco-cells.png`` shows the new cells of run 30's layout.
+- Runs 32 to 37: release 1.3's layout trials, the spare clusters and their
+  review, release 1.1's pins, and the repair settings that keep room on
+  the gate enables; run 38 is its record run and run 39 its release run.
+  ``spare-clusters.png`` shows the spare cells of run 38's layout.
 
 ``compact-routed.png`` (cells by unit) and ``compact-congestion.png`` (the
 viewer's routing heat map) are of run 28's final layout.
