@@ -69,7 +69,7 @@ stage_inputs_5_spares = flow/spare_cells.tcl $(RESULTS_DIR)/5_scan_stitch.odb fl
 # SIGN-OFF AND VIEWS
 override SIGNOFF_CONFIG     = signoff/hstx_spare.toml
 override VIEWS_DIR          = views/spare
-override SIGNOFF_OWN_CHECKS = input-antennas spare-check spare-check-trial
+override SIGNOFF_OWN_CHECKS = input-antennas spare-check spare-check-trial spare-find spare-eco-trial
 
 # TESTBENCH
 TB_SOURCE        = $(ECO_SOURCE)/tb
