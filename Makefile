@@ -90,8 +90,10 @@ check-floorplan: $(CHECK_DB)
 	STAGE=check CHECK_DB=$(CHECK_DB) $(PNR_RUN) -log $(LOG_DIR)/check_floorplan.log flow/check_floorplan.tcl
 
 # EQUIVALENCE
-# The flow's last netlist, with its scan chains, against the RTL that synthesis read.
-EQUIV_NETLIST ?= $(RESULTS_DIR)/6_place.v
+# The flow's last netlist, with its scan chains, against the RTL that synthesis read. The netlist is set,
+# not defaulted, because it is exported: a variant's make called from another build would otherwise
+# take the caller's netlist from the environment.
+EQUIV_NETLIST = $(RESULTS_DIR)/6_place.v
 export EQUIV_CLOCKS EQUIV_RESETS EQUIV_HOLD EQUIV_UNCOMPARED EQUIV_NETLIST
 equiv: $(RESULTS_DIR)/6_place.odb
 	@echo "equiv: $(EQUIV_NETLIST) against the RTL in $(SYNTH_DIR)/rtl"
