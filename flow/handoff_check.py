@@ -444,15 +444,21 @@ def power_part(args, results, point, text):
         given = re.search(r"^total\s+([\d.]+)", handle.read(), re.M)
     total = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
-    if not given or not total or not unannotated:
+    listed = re.search(r"^unannotated_listed\s+(\d+)", text, re.M)
+    open_pins = re.search(r"^unannotated_open\s+(\d+)", text, re.M)
+    if not given or not total or not unannotated or not listed or not open_pins:
         results.add("power", False, f"{point}: no total or annotation count")
         return
     given_mw, read_mw = float(given.group(1)), float(total.group(1)) * 1e3
-    left = int(unannotated.group(1))
+    # Pins on no net carry no activity and are counted apart; every listed pin must have been read.
+    left = int(unannotated.group(1)) - int(open_pins.group(1))
+    if int(listed.group(1)) != int(unannotated.group(1)):
+        results.add("power", False, f"{point}: {listed.group(1)} of {unannotated.group(1)} unannotated pins listed")
+        return
     share = abs(read_mw - given_mw) / given_mw
     results.add("power", share <= POWER_TOLERANCE and left == 0,
                 f"{point}: {read_mw:.3f} mW from the SAIF against {given_mw:.3f} mW reported ({share:.2%}), "
-                f"{left} pins unannotated")
+                f"{left} pins unannotated, {open_pins.group(1)} on no net")
 
 
 def main():

@@ -25,4 +25,18 @@ if {$::env(CHECK_SAIF) ne ""} {
   read_saif -scope $::env(CHECK_TOP) $::env(CHECK_SAIF)
   report_power -digits 6
   report_activity_annotation
+
+  # A pin on no net (a spare diode's) has no activity to annotate, so such pins are counted apart.
+  with_output_to_variable text { report_activity_annotation -report_unannotated }
+  set open_pins 0
+  set listed 0
+  foreach line [split $text "\n"] {
+    if {![string match " *" $line]} continue
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} continue
+    incr listed
+    if {[get_nets -quiet -of_objects $pin] in {"" NULL}} { incr open_pins }
+  }
+  puts "unannotated_listed $listed"
+  puts "unannotated_open $open_pins"
 }

@@ -29,7 +29,10 @@ export SPARE_PIN_SOURCE
 # are spread over SPARE_UNITS in proportion to their synthesized cells, clock gates aside, SPARE_CLUSTERS
 # of them at least, and more are added until every synthesized cell lies within SPARE_REACH um of a
 # cluster's centre, less SPARE_PLACE_MARGIN at placement for the moves that come later. No cluster stands
-# within SPARE_PIN_KEEPOUT um of a signal pin, where the port buffers and their diodes go.
+# within SPARE_PIN_KEEPOUT um of a signal pin, where the port buffers and their diodes go, nor within
+# SPARE_EDGE_KEEPOUT um of the fabric fence's south and east sides, whose crossing wires need the rows
+# along them: with a cluster 17 um inside the fence's southeast corner, the south side reached 100% on
+# Metal5 on five gcells (run 38).
 SPARE_MIX = sg13g2_sdfrbpq_1 2 sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1 \
             sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 2 sg13g2_or2_1 1 sg13g2_nand3_1 1 \
             sg13g2_nor3_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
@@ -43,9 +46,10 @@ SPARE_PLACE_MARGIN = 20
 SPARE_ROWS         = 3
 SPARE_PIN_KEEPOUT  = 60
 SPARE_GAP          = 2
+SPARE_EDGE_KEEPOUT = 40
 
 export SPARE_MIX SPARE_HOLD_TIE SPARE_TIE_FANOUT SPARE_UNITS SPARE_CLUSTERS SPARE_REACH SPARE_PLACE_MARGIN
-export SPARE_ROWS SPARE_PIN_KEEPOUT SPARE_GAP
+export SPARE_ROWS SPARE_PIN_KEEPOUT SPARE_GAP SPARE_EDGE_KEEPOUT
 
 # REPAIR MARGIN
 # A spare leg may add 0.3 ns to a path, so placement and tree repair leave 0.4 ns of setup margin where

@@ -27,6 +27,8 @@ margin = float(setting("SPARE_PLACE_MARGIN"))
 stack = int(setting("SPARE_ROWS"))
 keepout = float(setting("SPARE_PIN_KEEPOUT"))
 gap = float(setting("SPARE_GAP"))
+edge_keepout = float(setting("SPARE_EDGE_KEEPOUT"))
+edge_fence = os.environ.get("FENCE_KEEP", "")
 
 # GEOMETRY
 rows = []
@@ -67,6 +69,14 @@ for name, _ in mix + [(hold_tie, 0)]:
 pad = round(keepout * dbu)
 pins = [line.split() for line in open(geometry_file) if line.startswith("pin ")]
 obstacles += [(int(w[1]) - pad, int(w[2]) - pad, int(w[3]) + pad, int(w[4]) + pad) for w in pins]
+
+# The wires that cross the south and east sides of the kept fence's lowest box, the sides that face the
+# band's other cells, need the rows along them, so no cluster stands within SPARE_EDGE_KEEPOUT um of
+# either side, inside or out.
+band = round(edge_keepout * dbu)
+if regions.get(edge_fence):
+    x0, y0, x1, y1 = min(regions[edge_fence], key=lambda box: box[1])
+    obstacles += [(x0 - band, y0 - band, x1 + band, y0 + band), (x1 - band, y0 - band, x1 + band, y1 + band)]
 
 # SYNTHESIZED CELLS
 # The reach counts the cells that synthesis made, which a change can land on, and the units are found by
