@@ -60,6 +60,13 @@ export SPARE_ROWS SPARE_PIN_KEEPOUT SPARE_GAP SPARE_EDGE_KEEPOUT
 override SETUP_SLACK_MARGIN = 0.4
 export REPAIR_MAX_WIRE = 600
 
+# FENCE SIDES
+# The rows beyond the fabric fence's channel along its south and east sides take 40% in global placement,
+# where release 1.1 takes 45%. With the patched netlist and the spares the flow's route reached 100% on
+# Metal4 on the south side and on Metal5 on the north side even with no cluster near them (run 39's first
+# layout). At 40% every side stays at 94.1% or under.
+override FENCE_EDGE_DENSITY = 0.40
+
 # Spare flops are clocked by nothing, so the stages' check of the constraints leaves their clock pins out.
 export SPARE_FLOP_PINS = spare_*_k*/CLK
 
