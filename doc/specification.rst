@@ -840,9 +840,9 @@ gates and flops) must be spares, which is 29 clusters. The clusters are
 first shared among the units in proportion to their cells, 35 in all, and
 more are added where a cell lies farther than the reach. At placement the
 reach is held to 180 um, since repair, the tree builder and legalization
-still move cells afterwards. On the reviewed plan that gives 77 clusters,
-1,694 gates and flops (5.5% of the logic cells) and 2,464 cells with the
-ties and diodes, about 30,200 um2.
+still move cells afterwards. On release 1.3's layout (run 38) that gives
+84 clusters, 1,848 gates and flops (6.0% of the logic cells) and 2,688
+cells with the ties and diodes, 32,920 um2.
 
 Placement
 ~~~~~~~~~
@@ -864,14 +864,33 @@ scan stitching, and ``flow/spare_plan.py`` plans the clusters:
 - A cluster takes the free spot nearest its target: three adjacent rows
   (so never in a macro halo, where rows stop), outside placement
   blockages (so never in the fence channel), 60 um or more from every
-  signal pin, 2 um from the next cluster, and wholly inside the fence of
-  its target or outside all fences. The pin keep-out holds the band where
+  signal pin and 40 um from the fabric fence's south and east sides, 2 um
+  from the next cluster, and wholly inside the fence of its target or
+  outside all fences. The pin keep-out holds the band where
   the port buffers and their diodes stand: a diode must lie within 30 um
   of its pin, and the buffers take the rows behind it. A cluster inside a
   fence joins its group.
 - The spares are FIRM, so that repair, the tree builder and legalization
   leave them in place, and dont_touch with their hold nets, so that repair
   neither sizes, removes nor buffers them.
+
+Settings that differ from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three layout settings differ from release 1.1's, each for a cause found on
+a layout of release 1.3 (run records of runs 32 to 39):
+
+- Placement and tree repair keep 0.4 ns of setup margin (0.05 ns in
+  release 1.1) and no wire runs more than 600 um before a buffer. With
+  release 1.1's pins, u_seq's paths to u_cmb's unit gate enable ran 1.3 mm
+  from x1 inverters and ended at +0.33 ns, which leaves no room for a
+  spare leg of 0.3 ns.
+- The rows beyond the fabric fence's channel along its south and east
+  sides take 40% in global placement (45%), and no cluster stands within
+  40 um of those two sides. The flow's route of the patched netlist
+  otherwise reached full usage on single gcells of the fence's sides.
+- Stage ``1_pins`` puts every signal pin where release 1.1's floorplan
+  did, since pin placement follows the netlist.
 
 Flops, scan and clocks
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -91,5 +91,8 @@ on a gate enable. In run 36 input antennas passed at 58.5 with 78 of 81
 inputs having a diode at the pin, and the spare check at 179.8 um.
 
 Not checked in these trials: DRC, antenna, structure, crossings and the
-rest of sign-off ran only on run 33's layout, and the whole run on the
-release's layout is run 38.
+rest of sign-off ran only on run 33's layout, and the fence edge check ran
+on none of them. Read afterwards from their global routes, runs 34, 35 and
+37 had one to five gcells at 100% on the fabric fence's south or east
+side, and run 36 none; run 38, the first record run on run 37's layout,
+failed that check, and run 39 is the layout that passes it.
