@@ -206,9 +206,10 @@ signoff-early: $(RESULTS_DIR)/6_place.odb
 # CONTINUOUS INTEGRATION
 # Each step runs only if every step before it passed. The sign-off bench and mutants of the release and
 # of the patched copy run side by side, on seven threads each. Releases 1.2 and 1.3 share the patched
-# sources, so the copy's bench runs once, in the release 1.3 build. The release, the compact derivative
-# and release 1.3 are each placed, proved and checked early. Release 1.3's spares are checked at
-# placement, against planted faults too.
+# sources, so the copy's bench runs once, in the release 1.3 build. The release and release 1.3 are each
+# placed, proved and checked early, and release 1.3's spares are checked at placement, against planted
+# faults too. The compact derivative, whose layout release 1.1 signed off, is left to make signoff: its
+# floorplan is still built here for release 1.3's pins, and its feed points are release 1.3's.
 ci:
 	$(MAKE) model-test
 	$(MAKE) vectors-check
@@ -222,15 +223,11 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) feed-points-check
-	$(MAKE) place VARIANT=compact
-	$(MAKE) equiv VARIANT=compact
-	$(MAKE) signoff-early VARIANT=compact
-	$(MAKE) check-floorplan VARIANT=compact
-	$(MAKE) feed-points-check VARIANT=compact
 	$(MAKE) place VARIANT=spare
 	$(MAKE) equiv VARIANT=spare
 	$(MAKE) signoff-early VARIANT=spare
 	$(MAKE) check-floorplan VARIANT=spare
+	$(MAKE) feed-points-check VARIANT=spare
 	$(MAKE) spare-check VARIANT=spare SPARE_CHECK_DEF=build/spare/flow/results/6_place.def
 	$(MAKE) spare-check-trial VARIANT=spare SPARE_CHECK_DEF=build/spare/flow/results/6_place.def
 
