@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/gcell_usage.tcl
+source flow/eco_states.tcl
 
 read_built_stage {slow fast}
 set block [ord::get_db_block]
@@ -25,57 +26,9 @@ proc find_net {name} {
 }
 
 # START STATE
-# Master, place, orientation and connections of every cell, and each signal net's wire.
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      lappend pins [[$iterm getMTerm] getName]=[$net getName]
-    }
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [lsort $pins]]
-  }
-  return $states
-}
-
-proc wire_states {} {
-  set states [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    dict set states [$net getName] [expr {$wire eq "NULL" ? "" : "[$wire getLength] [$wire length]"}]
-  }
-  return $states
-}
-
 set start_cells [cell_states]
 set start_wires [wire_states]
-
-# TIMING
-# The router's extractor with sign-off's rules gives one set of wire values for both corners. The ECO
-# is judged on the change of slack between the start and the end, both timed so, and sign-off times
-# the result with its own extraction afterwards.
-proc time_layout {label} {
-  set spef $::env(RESULTS_DIR)/12_flag_$label.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-    read_spef -corner ${corner}_shift $spef
-  }
-  set figures [dict create]
-  foreach scene [lmap scene [sta::scenes] { $scene name }] {
-    set setup [worst_slack -max -scene $scene]
-    set hold [worst_slack -min -scene $scene]
-    dict set figures $scene [list $setup $hold]
-    puts [format "flag-eco: %s %s setup %.3f hold %.3f" $label $scene $setup $hold]
-  }
-  return $figures
-}
-set timing_before [time_layout before]
+set timing_before [time_layout before $::env(RESULTS_DIR)/12_flag_before.spef flag-eco]
 
 # PATCH
 # Written by the derivation: the new cells with their pins, and the pins to reconnect.
@@ -458,7 +411,7 @@ puts "flag-eco: [llength $moved_clocks] clock nets with other wires"
 puts "flag-eco: router violations $violations, antenna violations $antennas"
 
 # TIMING AFTER
-set timing_after [time_layout after]
+set timing_after [time_layout after $::env(RESULTS_DIR)/12_flag_after.spef flag-eco]
 set summary [open $reports/12_summary.rpt w]
 foreach scene [dict keys $timing_before] {
   lassign [dict get $timing_before $scene] setup_before hold_before

@@ -24,7 +24,7 @@ $(ECO_PATCH_FILE): $(SUM_DIR)/eco_derive.sum
 
 # ECO STAGE
 export ECO_PATCH = $(ECO_PATCH_FILE)
-stage_inputs_12_flag = flow/flag_eco.tcl $(ECO_START).odb $(ECO_PATCH_FILE) flow/compact.mk $(ROUTE_COMMON)
+stage_inputs_12_flag = flow/flag_eco.tcl flow/eco_states.tcl $(ECO_START).odb $(ECO_PATCH_FILE) flow/compact.mk $(ROUTE_COMMON)
 $(eval $(call stage_rules,12_flag))
 
 check_inputs_12_flag = flow/clock_check.tcl $(RESULTS_DIR)/12_flag.odb $(ROUTE_COMMON)

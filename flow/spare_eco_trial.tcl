@@ -1,53 +1,16 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/gcell_usage.tcl
+source flow/eco_states.tcl
 
 read_built_stage {slow fast}
 set block [ord::get_db_block]
 set work $::env(TRIAL_DIR)
 file mkdir $work
 
-# START STATE
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-
-proc wire_states {} {
-  set states [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    dict set states [$net getName] [expr {$wire eq "NULL" ? "" : "[$wire getLength] [$wire length]"}]
-  }
-  return $states
-}
-
-proc time_layout {label} {
-  set spef $::env(TRIAL_DIR)/$label.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-    read_spef -corner ${corner}_shift $spef
-  }
-  set figures [dict create]
-  foreach scene [lmap scene [sta::scenes] { $scene name }] {
-    set setup [worst_slack -max -scene $scene]
-    set hold [worst_slack -min -scene $scene]
-    dict set figures $scene [list $setup $hold]
-    puts [format "spare-eco-trial: %s %s setup %.3f hold %.3f" $label $scene $setup $hold]
-  }
-  return $figures
-}
-
-set start_cells [cell_states]
+set start_cells [cell_states 0]
 set start_wires [wire_states]
-set timing_before [time_layout before]
+set timing_before [time_layout before $work/before.spef spare-eco-trial]
 
 # THE CHANGE
 # Two free spare inverters of the cluster nearest the load go in series ahead of its pin, a change of
@@ -144,7 +107,7 @@ if {[file exists $work/route_drc.rpt]} {
 # JUDGEMENT
 # No cell may be added, removed, moved, turned or resized, and no clock wire may move.
 set changed_cells {}
-set end_cells [cell_states]
+set end_cells [cell_states 0]
 dict for {name state} $start_cells {
   if {![dict exists $end_cells $name] || [dict get $end_cells $name] ne $state} { lappend changed_cells $name }
 }
@@ -157,7 +120,7 @@ dict for {name wire} $end_wires {
   if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $wire} { lappend rerouted $name }
 }
 set moved_clocks [lmap name $rerouted { if {$name ni $clock_nets} continue; set name }]
-set timing_after [time_layout after]
+set timing_after [time_layout after $work/after.spef spare-eco-trial]
 foreach scene [dict keys $timing_before] {
   lassign [dict get $timing_before $scene] setup_before hold_before
   lassign [dict get $timing_after $scene] setup_after hold_after
