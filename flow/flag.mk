@@ -8,15 +8,8 @@ include flow/compact.mk
 override BUILD_ROOT = build/flag
 
 # PATCHED SOURCES
-# The copy is brought up to date whenever make reads this file, so that every target below sees the
-# patched RTL, testbench and model. Files whose content did not change keep their dates.
-ECO_SOURCE  = build/flag/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCE_STATUS := $(shell flow/eco_source.sh $(ECO_SOURCE) $(ECO_PATCHES) 2>&1)
-ifneq ($(lastword $(ECO_SOURCE_STATUS)),ok)
-  $(error eco-source: $(ECO_SOURCE_STATUS))
-endif
-override DESIGN_JSON = $(ECO_SOURCE)/design.json
+ECO_SOURCE = build/flag/src
+include flow/patched.mk
 
 # START
 # Release 1.1's final layout, as make VARIANT=compact builds it.
@@ -41,14 +34,5 @@ override FINAL_STAGE    = 12_flag
 override FINAL_STEPS    = flag-eco
 override EDGE_GCELLS    = $(BUILD_ROOT)/flow/reports/12_gcells
 override INPUT_ANTENNA_DEF = $(BUILD_ROOT)/flow/final/$(DESIGN_TOP).def
-
-# TESTBENCH
-# The patched testbench, built in a folder of its own.
-TB_SOURCE        = $(ECO_SOURCE)/tb
-TB_RUNS          = workload peak idle onecarrier mixed ratematch latest reset_clk reset_fab reset_both errors uncommitted
-TB_DIR           = build/flag/tb
-TB_DESIGN        = $(DESIGN_JSON)
-RESET_X_DESIGN   = $(DESIGN_JSON)
-RESET_SEEDS_BIN  = build/flag/tb/obj/hstx_rules_tb
 
 VARIANT_RULES = flow/flag_rules.mk

@@ -5,14 +5,9 @@ include flow/compact.mk
 override BUILD_ROOT = build/spare
 
 # PATCHED SOURCES
-# The same patches as release 1.2, applied to a copy of this build's own whenever make reads this file.
-ECO_SOURCE  = build/spare/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCE_STATUS := $(shell flow/eco_source.sh $(ECO_SOURCE) $(ECO_PATCHES) 2>&1)
-ifneq ($(lastword $(ECO_SOURCE_STATUS)),ok)
-  $(error eco-source: $(ECO_SOURCE_STATUS))
-endif
-override DESIGN_JSON = $(ECO_SOURCE)/design.json
+# The same patches as release 1.2, applied to a copy of this build's own.
+ECO_SOURCE = build/spare/src
+include flow/patched.mk
 
 # PINS
 # The pins and their order are release 1.1's. Stage 1_pins puts every signal pin where release 1.1's
@@ -81,13 +76,5 @@ stage_inputs_5_spares = flow/spare_cells.tcl $(RESULTS_DIR)/5_scan_stitch.odb fl
 override SIGNOFF_CONFIG     = signoff/hstx_spare.toml
 override VIEWS_DIR          = views/spare
 override SIGNOFF_OWN_CHECKS = input-antennas spare-check spare-check-trial spare-find spare-eco-trial
-
-# TESTBENCH
-TB_SOURCE        = $(ECO_SOURCE)/tb
-TB_RUNS          = workload peak idle onecarrier mixed ratematch latest reset_clk reset_fab reset_both errors uncommitted
-TB_DIR           = build/spare/tb
-TB_DESIGN        = $(DESIGN_JSON)
-RESET_X_DESIGN   = $(DESIGN_JSON)
-RESET_SEEDS_BIN  = build/spare/tb/obj/hstx_rules_tb
 
 VARIANT_RULES = flow/spare_rules.mk
