@@ -62,3 +62,24 @@ hstx-flag,setup_slack_ns,0.726967
 hstx-flag,synth_cells,33261
 hstx-flag,timed_endpoints,58631
 hstx-flag,wire_length_um,3.44736e+06
+hstx-spare,bench_build_cycles,28889
+hstx-spare,bench_lanes,6
+hstx-spare,bench_latency_max_cycles,6
+hstx-spare,bench_latency_min_cycles,6
+hstx-spare,bench_power_from_ns,1.33378e+06
+hstx-spare,bench_power_to_ns,3.33365e+06
+hstx-spare,build_efficiency,1.00309
+hstx-spare,cell_area_um2,1.00032e+06
+hstx-spare,core_area_um2,3.7228e+06
+hstx-spare,die_area_um2,3.8143e+06
+hstx-spare,excepted_endpoints,182
+hstx-spare,exceptions,12
+hstx-spare,hold_slack_ns,0.067681
+hstx-spare,latency_spread_cycles,0
+hstx-spare,max_delays_ns,9.3
+hstx-spare,period_ns,9.3
+hstx-spare,power_mw,7.55402
+hstx-spare,setup_slack_ns,0.759461
+hstx-spare,synth_cells,33261
+hstx-spare,timed_endpoints,58631
+hstx-spare,wire_length_um,3.46769e+06
