@@ -974,10 +974,10 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
        counted for the reach.
      - moderate
      - The units leave out clock gates, and the reach counts only the
-       cells that synthesis made. Two clusters stand in the column on run
-       38's layout: u_seq's, and one of u_cmb's, whose centre fell at the
-       column's top with 227 cells nearest it.
-     - stage report ``5_spares.rpt`` of runs 33 and 38
+       cells that synthesis made. Two clusters stand in the column on the
+       release's layout (run 39): u_seq's, and one of u_cmb's, whose centre
+       fell at the column's top with 188 cells nearest it.
+     - stage report ``5_spares.rpt`` of runs 33 and 39
      - passes
    * - S6
      - The count was derived from 2% (33 clusters) while the reach set 84,

@@ -840,9 +840,9 @@ gates and flops) must be spares, which is 29 clusters. The clusters are
 first shared among the units in proportion to their cells, 35 in all, and
 more are added where a cell lies farther than the reach. At placement the
 reach is held to 180 um, since repair, the tree builder and legalization
-still move cells afterwards. On release 1.3's layout (run 38) that gives
-84 clusters, 1,848 gates and flops (6.0% of the logic cells) and 2,688
-cells with the ties and diodes, 32,920 um2.
+still move cells afterwards. On release 1.3's layout (runs 39 and 40) that
+gives 78 clusters, 1,716 gates and flops (5.5% of the logic cells) and
+2,496 cells with the ties and diodes, 30,570 um2.
 
 Placement
 ~~~~~~~~~
@@ -897,7 +897,7 @@ Flops, scan and clocks
 
 Spare flops are clocked by nothing: their clock, data, scan and reset
 inputs are all held low, so each sits in reset with Q at 0. A spare flop
-behind a clock gate held off would make 154 more sinks spread over every
+behind a clock gate held off would make 156 more sinks spread over every
 cluster, and each branch would lengthen the tree that runs at idle. A
 change that takes a spare flop joins its clock pin to the nearest leaf net
 of the gated clock that its unit uses and its reset to the unit's reset,

@@ -172,8 +172,10 @@ Records:
   release run. ``eco-cells.png`` shows the new cells of run 30's layout.
 - Runs 32 to 37: release 1.3's layout trials, the spare clusters and their
   review, release 1.1's pins, and the repair settings that keep room on
-  the gate enables; run 38 is its record run and run 39 its release run.
-  ``spare-clusters.png`` shows the spare cells of run 38's layout.
+  the gate enables. Run 38 is the first record run, whose layout failed
+  the fence edge check, run 39 the record run of the layout that passes
+  it, and run 40 the release run. ``spare-clusters.png`` shows the spare
+  cells of run 39's layout.
 
 ``compact-routed.png`` (cells by unit) and ``compact-congestion.png`` (the
 viewer's routing heat map) are of run 28's final layout.
