@@ -47,6 +47,8 @@ Every own check passed:
    handoff-check: 27 passed, 0 failed
    edge-usage: every side under 100% on every layer
    input-antennas: 81 inputs, worst 62.4 of 200 (fab_data[14]), 78 with a diode at the pin
+   spares 1950, free 1950, used 0; gates and flops 1716, 5.54% of the 30955 synthesized logic cells
+   reach 177.7 um at u_rd.g_copy[1].u_copy.mod64_q[11]$_DFF_PP0_ (limit 200 um)
    spare-check: PASS
    spare-check-trial: PASS, 7 of 7 faults caught
    spare-eco-trial: 0 cells changed, 5 nets with other wires (5 touched), 0 clock nets moved, router violations 0, antenna violations 0, overflow 0
