@@ -103,6 +103,12 @@ FABRIC_PLACE_DENSITY = 0.56
 MIN_ROUTING_LAYER    = Metal2
 MAX_ROUTING_LAYER    = Metal5
 SETUP_SLACK_MARGIN   = 0.05
+# Longest unbuffered wire at placement repair, um; empty is no limit. A variant's make calls another
+# variant's, so every setting that a variant exports is given here too, or the called build would take
+# the caller's value from the environment.
+REPAIR_MAX_WIRE      =
+SPARE_FLOP_PINS      =
+SPARE_CELLS          =
 
 # EQUIVALENCE
 # Both clocks count, both resets are held low at the start and the test controls stay off. The chains

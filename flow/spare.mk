@@ -53,7 +53,7 @@ export SPARE_ROWS SPARE_PIN_KEEPOUT SPARE_GAP SPARE_EDGE_KEEPOUT
 # and, with the margin alone, +0.38 ns. No wire now runs more than 600 um, three reaches, before a
 # buffer. At 400 um the extra buffers lengthened clk's tree to 2.61 ns of the 2.7 ns allowed.
 override SETUP_SLACK_MARGIN = 0.4
-export REPAIR_MAX_WIRE = 600
+override REPAIR_MAX_WIRE = 600
 
 # FENCE SIDES
 # The rows beyond the fabric fence's channel along its south and east sides take 40% in global placement,
@@ -63,10 +63,10 @@ export REPAIR_MAX_WIRE = 600
 override FENCE_EDGE_DENSITY = 0.40
 
 # Spare flops are clocked by nothing, so the stages' check of the constraints leaves their clock pins out.
-export SPARE_FLOP_PINS = spare_*_k*/CLK
+override SPARE_FLOP_PINS = spare_*_k*/CLK
 
 # The own counts give the utilization and the gating share without the spares, and the spares apart.
-export SPARE_CELLS = spare_*
+override SPARE_CELLS = spare_*
 
 # The spares are placed after scan stitching, so that no chain takes a spare flop.
 override stage_inputs_6_place = flow/place.tcl $(RESULTS_DIR)/5_spares.odb
