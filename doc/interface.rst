@@ -116,7 +116,8 @@ Every packet is a header word followed by ``length`` payload words.
 ==========  ==============  ================================================
 bits        field           meaning
 ==========  ==============  ================================================
-[63:60]     type            1 carrier, 2 user, 3 commit, 4 burst, 5 clear
+[63:60]     type            1 carrier, 2 user, 3 commit, 4 burst, 5 clear,
+                            6 pad (release 1.4)
 [59:52]     length          payload words that follow
 [51:49]     subframe        subframe number 0 to 4 of the TTI it concerns
 [48:47]     carrier         carrier c
@@ -141,6 +142,7 @@ user (2)          1       [15:0] Nsys, [31:16] Np1, [47:32] Np2, [51:48] first
 commit (3)        0
 burst (4)         1-255   consecutive words of one stream of one block
 clear (5)         0
+pad (6)           0-255   ignored (release 1.4)
 ================  ======  ======================================================
 
 A user's physical channel p (0 to P-1) goes on code slot f + p, which uses
@@ -190,7 +192,7 @@ P = 0 or f + P > 15                                         ignored, malformed
 slots overlap an earlier user of the carrier                ignored, malformed
 Ndata > 64 x min(Nsys, Np1, Np2)                            ignored, malformed
 wrong length for a carrier, user, commit or clear packet    ignored, malformed
-unknown type                                                ignored, malformed
+type 0 or 7 to 15, and type 6 before release 1.4            ignored, malformed
 second commit of a TTI                                      ignored, malformed
 ==========================================================  ====================
 
@@ -247,6 +249,46 @@ testbench uses such a burst to measure the build time.
 A build still running at its switch point is aborted: the blocks not yet
 complete go on air with their codes off, the overrun flag is set, and the
 rest of that TTI's bursts are dropped as they come.
+
+Pad packets
+~~~~~~~~~~~
+
+The fabric's transfer engine pads every transfer to a whole number of its
+four-word beats with pad packets. From release 1.4 a pad packet is a header
+of type 6 and ``length`` payload words (0 to 255) whose contents are
+ignored. The parser takes its header at once and skips its payload at one
+word per ``clk`` cycle, as it skips an unknown type, and it sets no flag.
+This holds whatever its other header fields hold, whether or not the timing
+is set, while a build is open, and in every state of the descriptor table.
+A pad never waits at the head of the FIFO.
+
+Releases 1.0 to 1.3 treat type 6 as an unknown type. They skip it whole in
+the same way, and once the timing is set it sets the malformed flag. Types
+0 and 7 to 15 stay unknown in release 1.4.
+
+====================================  =========================================
+pad packet                            outcome
+====================================  =========================================
+just before a clear                   skipped, no flag; the clear then clears
+                                      the flags of its mask
+just after a clear                    skipped, no flag; the cleared flags stay
+                                      clear
+between two bursts of one block       skipped, no flag; the second burst is
+                                      taken or dropped as it would be with no
+                                      pad between them, one ``clk`` cycle
+                                      later for each word of the pad
+behind a packet that waits            waits behind it, as every word does,
+                                      and is skipped once that packet is taken
+                                      or dropped
+inside ``rst_n``                      its remaining words are dropped by the
+                                      fabric side, which keeps its framing, so
+                                      parsing restarts on the next header
+inside ``fab_rst_n``                  lost with the rest of the transfer; the
+                                      sender restarts on a header after its own
+                                      reset
+first packet after either reset       skipped, no flag, from the first word
+                                      that ``fab_ready`` takes
+====================================  =========================================
 
 Error flags
 -----------

@@ -60,7 +60,8 @@ spare-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
 spare-start:
 	$(MAKE) --no-print-directory VARIANT=compact gds THREADS=$(THREADS)
 
-signoff: spare-start
+SPARE_SIGNOFF_START ?= spare-start
+signoff: $(SPARE_SIGNOFF_START)
 
 # METAL-ONLY TRIAL
 # A change made in the metal layers alone on the final layout: two spare inverters of the nearest cluster

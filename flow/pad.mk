@@ -1,0 +1,27 @@
+# PAD PACKETS (RELEASE 1.4)
+# Release 1.3's layout with one functional change, made in the metal layers alone with its spare cells:
+# a packet of type 6 is a pad, skipped whole with no flag. The sources are release 1.3's patched copy
+# with the patches of eco/pad/ applied after release 1.2's.
+include flow/spare.mk
+override BUILD_ROOT = build/pad
+
+# PATCHED SOURCES
+ECO_SOURCE = build/pad/src
+ECO_MORE_PATCHES = $(sort $(wildcard eco/pad/*.patch))
+include flow/patched.mk
+TB_RUNS += pad
+
+# START
+# Release 1.3's final layout, as make VARIANT=spare builds it.
+PAD_START_DIR  = build/spare/flow
+PAD_START      = $(PAD_START_DIR)/final/$(DESIGN_TOP)
+SPARE_PLAN     = $(PAD_START_DIR)/results/5_spares/plan.tsv
+SPARE_SIGNOFF_START = pad-base
+
+# SIGN-OFF AND VIEWS
+override SIGNOFF_CONFIG = signoff/hstx_pad.toml
+override VIEWS_DIR      = views/pad
+override FINAL_STAGE    = 12_pad
+override FINAL_STEPS    = pad-eco
+
+VARIANT_RULES = flow/spare_rules.mk flow/pad_rules.mk
