@@ -15,6 +15,7 @@ TB_RUNS += pad
 # Release 1.3's final layout, as make VARIANT=spare builds it.
 PAD_START_DIR  = build/spare/flow
 PAD_START      = $(PAD_START_DIR)/final/$(DESIGN_TOP)
+PAD_START_SHA  = flow/pad_start.sha256
 SPARE_PLAN     = $(PAD_START_DIR)/results/5_spares/plan.tsv
 SPARE_SIGNOFF_START = pad-base
 

@@ -1,5 +1,5 @@
 # PAD ECO RULES
-.PHONY: pad-base pad-source
+.PHONY: pad-base pad-source pad-start-check pad-derive pad-prove pad-prove-trial pad-eco
 
 # START
 # Release 1.3's layout is built, or found up to date, by the spare build of the same checkout.
@@ -9,3 +9,89 @@ pad-base:
 # PATCHED SOURCES
 pad-source:
 	@echo "eco-source: $(ECO_SOURCE) holds the sources with $(ECO_PATCHES)"
+
+$(PAD_START).odb $(PAD_START).def $(PAD_START).v $(PAD_START).gds: pad-base
+
+# START CHECK
+# The ECO runs only on release 1.3's own final layout: the start DEF's sha256 must be the one recorded
+# in PAD_START_SHA, or the stage stops.
+pad-start-check: $(PAD_START).def
+	@sum=$$(sha256sum $(PAD_START).def | cut -d' ' -f1); expected=$$(cat $(PAD_START_SHA)); \
+	  if [ "$$sum" != "$$expected" ]; then \
+	    echo "pad-start-check: $(PAD_START).def has sha256 $$sum, release 1.3's is $$expected"; exit 1; fi; \
+	  echo "pad-start-check: $(PAD_START).def is release 1.3's ($$sum)"
+
+# NETLIST CHANGE
+# The patched RTL's synthesis against release 1.3's routed netlist, with the test controls held low.
+ECO_PATCH_FILE = $(BUILD_DIR)/eco/patch.txt
+eco_derive_inputs = flow/eco_derive.py $(NETLIST) $(PAD_START).v
+
+$(SUM_DIR)/eco_derive.sum: FORCE $(eco_derive_inputs) | $(SUM_DIR)
+	@flow/update_sum.sh $@ $(eco_derive_inputs) $(STD_LIB_SLOW) $(MACRO_LIBS_SLOW)
+
+$(ECO_PATCH_FILE): $(SUM_DIR)/eco_derive.sum
+	@mkdir -p $(dir $@)
+	python3 flow/eco_derive.py --lib $(STD_LIB_SLOW) $(MACRO_LIBS_SLOW) --new $(NETLIST) --layout $(PAD_START).v \
+	  --hold $(EQUIV_HOLD:%=%=0) --uncompared '$(EQUIV_UNCOMPARED)*' --out $@ > $(BUILD_DIR)/eco/derive.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/eco/derive.log; test $$status -eq 0 && test -s $@ || { rm -f $@; exit 1; }
+
+pad-derive: $(ECO_PATCH_FILE)
+
+# PROOF OF THE PATCH
+# The spare patch on release 1.3's routed netlist against the patched RTL's synthesis, endpoint by
+# endpoint, and register by register where a clock gate's enable is left as it was.
+PAD_PATCH  = eco/pad/spares.txt
+PAD_PROVED = $(BUILD_DIR)/eco/prove.rpt
+eco_prove_inputs = flow/eco_prove.py flow/eco_derive.py $(PAD_PATCH) $(NETLIST) $(PAD_START).v
+
+$(SUM_DIR)/eco_prove.sum: FORCE $(eco_prove_inputs) | $(SUM_DIR)
+	@flow/update_sum.sh $@ $(eco_prove_inputs) $(STD_LIB_SLOW) $(MACRO_LIBS_SLOW)
+
+$(PAD_PROVED): $(SUM_DIR)/eco_prove.sum
+	@mkdir -p $(dir $@)
+	rm -f $@
+	python3 flow/eco_prove.py --lib $(STD_LIB_SLOW) $(MACRO_LIBS_SLOW) --new $(NETLIST) --layout $(PAD_START).v \
+	  --patch $(PAD_PATCH) --hold $(EQUIV_HOLD:%=%=0) --uncompared '$(EQUIV_UNCOMPARED)*' --report $@.part \
+	  && mv $@.part $@
+
+pad-prove: $(PAD_PROVED)
+
+# The patch must fail the proof with one wire moved: the type decode reading bit 59 for bit 60.
+pad-prove-trial: $(PAD_START).v $(NETLIST)
+	@mkdir -p $(BUILD_DIR)/eco/trial
+	sed 's/head_q\[60\]/head_q[59]/' $(PAD_PATCH) > $(BUILD_DIR)/eco/trial/patch.txt
+	@cmp -s $(PAD_PATCH) $(BUILD_DIR)/eco/trial/patch.txt && { echo "pad-prove-trial: the planted fault changed nothing"; exit 1; } || true
+	@python3 flow/eco_prove.py --lib $(STD_LIB_SLOW) $(MACRO_LIBS_SLOW) --new $(NETLIST) --layout $(PAD_START).v \
+	  --patch $(BUILD_DIR)/eco/trial/patch.txt --hold $(EQUIV_HOLD:%=%=0) --uncompared '$(EQUIV_UNCOMPARED)*' \
+	  --report $(BUILD_DIR)/eco/trial/prove.rpt > /dev/null 2>&1; status=$$?; cat $(BUILD_DIR)/eco/trial/prove.rpt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^eco-prove: FAIL' $(BUILD_DIR)/eco/trial/prove.rpt; then \
+	    echo "pad-prove-trial: the proof did not fail on the planted fault"; exit 1; fi; \
+	  echo "pad-prove-trial: the proof failed as it must"
+
+# SPARES FOR THE PATCH
+# The finder takes the whole patch from one cluster of release 1.3's layout, a spare for each request line.
+PAD_REQUEST = tests/spares/release14.txt
+PAD_SPARES  = $(BUILD_DIR)/spares/assign.txt
+pad_spares_inputs = flow/spare_find.py flow/spare_def.py $(PAD_REQUEST) $(PAD_START).def
+
+$(SUM_DIR)/pad_spares.sum: FORCE $(pad_spares_inputs) | $(SUM_DIR)
+	@flow/update_sum.sh $@ $(pad_spares_inputs)
+
+$(PAD_SPARES): $(SUM_DIR)/pad_spares.sum
+	rm -f $@
+	$(MAKE) --no-print-directory spare-find SPARE_CHECK_DEF=$(PAD_START).def SPARE_REQUEST=$(PAD_REQUEST) \
+	  SPARE_FIND_REPORT=$(BUILD_DIR)/spares/choice.rpt SPARE_FIND_ARGS="--one-cluster --assign $@"
+	@test -s $@ || { echo "pad-spares: the finder chose no spares"; exit 1; }
+
+# ECO STAGE
+# Release 1.3's final database with the patch joined to its spares by wire alone.
+export PAD_PATCH PAD_SPARES
+stage_inputs_12_pad = flow/pad_eco.tcl flow/eco_states.tcl $(PAD_START).odb $(PAD_PATCH) $(PAD_SPARES) $(PAD_PROVED) \
+  flow/pad.mk $(ROUTE_COMMON)
+$(eval $(call stage_rules,12_pad))
+$(RESULTS_DIR)/12_pad.odb: | pad-start-check
+
+check_inputs_12_pad = flow/clock_check.tcl $(RESULTS_DIR)/12_pad.odb $(ROUTE_COMMON)
+$(eval $(call clock_check_rules,12_pad))
+
+pad-eco: $(RESULTS_DIR)/12_pad.odb $(REPORTS_DIR)/12_pad_clocks.rpt

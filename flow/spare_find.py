@@ -14,6 +14,9 @@ parser.add_argument("--lef", required=True)
 parser.add_argument("--used", default="", help="file naming the spares already in use")
 parser.add_argument("--reach", type=float, default=200.0, help="longest wire from a spare to a pin, um")
 parser.add_argument("--delay", type=float, default=0.15, help="delay that an x1 gate adds per 100 um, ns")
+parser.add_argument("--assign", help="file for the chosen spares, one line each: request line, cell, spare")
+parser.add_argument("--one-cluster", action="store_true",
+                    help="take every spare from the one cluster whose longest leg is shortest")
 args = parser.parse_args()
 
 sizes, pins = read_lef(args.lef)
@@ -30,7 +33,8 @@ for name, component in components.items():
 
 # CHAINS
 # A pin given as chain:INSTANCE/PIN stands for the head of the buffer and inverter chain that drives it,
-# where a change to the logic behind it would connect, since repair names the chain's cells afresh.
+# where a change to the logic behind it would connect, since repair names the chain's cells afresh. A pin
+# given as near:INSTANCE/PIN stands for the nearest pin of its net, where a new wire can join it.
 pin_net = {}
 for net, connections in nets.items():
     for inst, pin in connections:
@@ -60,7 +64,8 @@ for number, line in enumerate(open(args.request), 1):
     places = []
     for pin in words[2:]:
         chain = pin.startswith("chain:")
-        instance, _, terminal = pin.removeprefix("chain:").rpartition("/")
+        near = pin.startswith("near:")
+        instance, _, terminal = pin.removeprefix("chain:").removeprefix("near:").rpartition("/")
         if instance not in by_plain:
             sys.exit(f"spare-find: {args.request}:{number}: no instance {instance} in the layout")
         component = components[by_plain[instance]]
@@ -68,32 +73,61 @@ for number, line in enumerate(open(args.request), 1):
             sys.exit(f"spare-find: {args.request}:{number}: {component[0]} has no pin {terminal}")
         if chain:
             component = chain_head(by_plain[instance], terminal)
-        places.append((pin, centre(component, sizes, units)))
-    requests.append((int(words[0]), words[1], places))
+        points = [centre(component, sizes, units)]
+        if near:
+            net = pin_net.get((by_plain[instance], terminal))
+            points = [centre(components[other], sizes, units) for other, _ in nets.get(net, []) if other in components]
+        places.append((pin, points))
+    requests.append((int(words[0]), words[1], places, number))
 
 # ASSIGNMENT
 # Each request takes the free spares of its kind with the shortest wire to its pins, counted as the sum
 # of the Manhattan distances from the spare to each pin, in the order of the request file. The longest
 # leg is turned into the delay that an x1 gate adds at the slow corner, and a leg over the reach is
 # flagged.
+# With --one-cluster the whole change comes from one cluster, so that the wires between its own cells
+# stay inside the cluster. The cluster with the shortest longest leg that holds every kind asked for is
+# taken, and the spares within it are chosen as above.
+allowed = None
+if args.one_cluster:
+    asked = defaultdict(int)
+    for count, kind, _, _ in requests:
+        asked[kind] += count
+    best = None
+    for cluster in sorted({cluster for spares in free.values() for _, cluster, _ in spares}):
+        members = {kind: [xy for _, c, xy in free.get(kind, []) if c == cluster] for kind in asked}
+        if any(len(members[kind]) < asked[kind] for kind in asked):
+            continue
+        legs = [min(abs(x - px) + abs(y - py) for px, py in points)
+                for _, kind, places, _ in requests for x, y in members[kind][:1] for _, points in places]
+        key = (max(legs), sum(legs), cluster)
+        if best is None or key < best:
+            best = key
+    if best is None:
+        sys.exit("spare-find: no cluster holds every kind that the change asks for")
+    allowed = best[2]
+    print(f"spare-find: cluster {allowed} holds the whole change, longest leg {best[0]:.0f} um")
+
 taken = set()
 total = 0.0
 longest = 0.0
 clusters = set()
 print(f"{'cell':18s} {'spare':16s} {'cluster':>7s} {'wire_um':>8s} {'leg_um':>7s} {'delay_ns':>8s}  pins (um)")
 over = 0
-for count, kind, places in requests:
+chosen = []
+for count, kind, places, number in requests:
     candidates = []
     for name, cluster, (x, y) in free.get(kind, []):
-        if name in taken:
+        if name in taken or (allowed is not None and cluster != allowed):
             continue
-        reaches = [abs(x - px) + abs(y - py) for _, (px, py) in places]
+        reaches = [min(abs(x - px) + abs(y - py) for px, py in points) for _, points in places]
         candidates.append((sum(reaches), name, cluster, reaches))
     candidates.sort()
     if len(candidates) < count:
         sys.exit(f"spare-find: only {len(candidates)} free {kind} for {count} asked")
     for wire, name, cluster, reaches in candidates[:count]:
         taken.add(name)
+        chosen.append(f"{number} {kind} {name} {cluster} {max(reaches):.1f}")
         clusters.add(cluster)
         total += wire
         longest = max(longest, max(reaches))
@@ -105,3 +139,6 @@ for count, kind, places in requests:
 print(f"spare-find: {len(taken)} spares from {len(clusters)} clusters, wire {total:.0f} um in all (the sum of "
       f"each spare's distances to its pins), longest leg {longest:.0f} um, {over} spares with a leg over "
       f"{args.reach:.0f} um")
+if args.assign:
+    with open(args.assign, "w") as handle:
+        handle.write("\n".join(chosen) + "\n")

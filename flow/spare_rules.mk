@@ -34,10 +34,13 @@ spare-check-trial: $(SPARE_CHECK_DEF)
 # SPARE FINDER
 # The nearest free spares of each kind that a change asks for, with the wire each would take to its pins.
 SPARE_REQUEST ?= tests/spares/release12.txt
+SPARE_FIND_ARGS ?=
+SPARE_FIND_REPORT ?= $(BUILD_DIR)/spares/find.rpt
 spare-find: $(SPARE_CHECK_DEF)
-	@mkdir -p $(BUILD_DIR)/spares
+	@mkdir -p $(BUILD_DIR)/spares $(dir $(SPARE_FIND_REPORT))
 	python3 flow/spare_find.py $(SPARE_CHECK_DEF) $(SPARE_REQUEST) --lef $(SC_LEF) \
-	  $(if $(SPARE_USED),--used $(SPARE_USED)) | tee $(BUILD_DIR)/spares/find.rpt
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_FIND_ARGS) > $(SPARE_FIND_REPORT).part; \
+	  status=$$?; cat $(SPARE_FIND_REPORT).part; test $$status -eq 0 && mv $(SPARE_FIND_REPORT).part $(SPARE_FIND_REPORT)
 
 # PATCHED SOURCES
 spare-source:
