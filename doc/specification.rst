@@ -957,3 +957,152 @@ keeps the die-area goal of 3,816,000 um2, and adds a frozen table whose
 start is release 1.1's final DEF, with ports, pins, pin order and outline
 kept. The planted fault of release 1.2 (the flag set at the table clear)
 must fail the bench here too.
+
+Release 1.4: pad packets
+------------------------
+
+Release 1.4 adds the pad packet of the interface note (type 6, skipped
+whole with no flag) as the change that release 1.3's spares were placed
+for. It is an ECO in the metal layers alone on release 1.3's final routed
+database, with the base layers, the clock tree and the pins frozen. The
+RTL, model and testbench are release 1.3's patched copy with the patches
+of ``eco/pad/`` applied after release 1.2's. ``rtl/``, ``tb/`` and the
+release 1.3 build stay as they are.
+
+Logic
+~~~~~
+
+In the parser a header of an unknown type sets the malformed flag once
+the timing is set. The RTL change (``eco/pad/rtl.patch``) decodes type 6
+and leaves it out of that term. A pad header is neither timed nor a
+clear, so it never waits, is never taken as a descriptor and never
+clears a flag. The only outcome that changes is the malformed set of a
+pad header, which is now 0.
+
+The synthesis of the patched RTL (30,976 logic cells) is compared with
+release 1.3's routed netlist by ``flow/eco_derive.py``, as in release
+1.2. Two endpoints differ: ``u_in.flags_q[1]`` D and the flag gate's
+enable (``u_in.u_cg_flags`` GATE). Walked back through the new netlist,
+they need 18 new cells (nand4 2, nand2b 2, nor4, a221oi and ten smaller
+gates), since synthesis rebuilt the flag logic. The mix has no nand4,
+nor4 or a221oi, and holds one nand3 and one a22oi a cluster, so that
+patch would take well over 18 spares from several clusters.
+
+We patch at the endpoint instead. While the head word is a pad header the
+malformed flag keeps its value, and otherwise it takes release 1.3's next
+value::
+
+    pad_header = head[64] & ~head[63] & head[62] & head[61] & ~head[60]
+    flags_d[1] = pad_header ? flags_q[1] : flags_d_1p3[1]
+
+- The decode leaves out ``head_valid``. With the head word not valid no
+  event and no clear reaches the flags, so release 1.3's next value is
+  already ``flags_q[1]``.
+- The flag gate's enable stays as it is. It still opens for a pad header
+  once the timing is set, and the flag then takes its own value again.
+  The gate opens for one cycle for each pad header, which we take as
+  negligible for power.
+- Three spares: a nand3 (head bits 64, 62, 61), a nor3 (the nand3, head
+  bits 63 and 60) and a mux2 ahead of the flag's D pin, whose old net
+  becomes the mux's A0 input. No layout cell is left driving nothing.
+- Bit 62 is read from its buffered copy (``rebuffer2516``), whose loads
+  stand beside the parser, and the other bits from the head register's
+  own nets, whose loads stand there too.
+
+The patch is ``eco/pad/spares.txt``. ``flow/eco_prove.py`` applies it to
+release 1.3's routed netlist and proves every endpoint against the new
+synthesis with the combinational checker (``make pad-prove``). An
+endpoint that differs is proved again as the next state of each register
+behind it (D where its clock gate opens, Q where it stays shut). The
+result is 31,950 of 31,951 endpoints equal, the flag gate's enable
+different, and the next state of the four flag registers equal.
+``make pad-prove-trial`` plants a wrong wire (bit 59 for bit 60) and
+passes only if the proof fails.
+
+Spares and reach
+~~~~~~~~~~~~~~~~
+
+``make spare-find`` with ``--one-cluster`` chooses the spares from the
+request ``tests/spares/release14.txt``. A pin given as ``near:`` counts
+from the nearest pin of its net, where a new wire can join it. The
+finder takes the cluster that holds every kind asked for and has the
+shortest longest leg, so the wires between the three spares stay inside
+one cluster:
+
+==========  ============  ========  ======================================
+cell        spare         leg (um)  reaches
+==========  ============  ========  ======================================
+nand3_1     spare_18_k14  124       head bits 64, 62 (copy), 61
+nor3_1      spare_18_k15  118       head bits 63, 60
+mux2_1      spare_18_k17  175       flag D net, flag Q net
+==========  ============  ========  ======================================
+
+Every leg is within the 200 um reach. The paths run from the head
+register to the flag register in one ``clk`` cycle, with several
+nanoseconds to spare, so the legs add no risk to setup.
+
+Reach with spares in use (review row S4 of the spare plan) is judged in
+two ways:
+
+- Every synthesized logic cell must lie within 200 um of a cluster that is
+  complete or in use, as before.
+- Kind by kind, every logic cell must have a free spare of that kind
+  within 200 um, and within 300 um for a kind that a change has taken
+  from a cluster. The next cluster stands about 255 um or less from any
+  cell that lost its nearest one. An x1 gate over 300 um adds 0.45 ns, which
+  the tightest gate-enable path of release 1.3 (+0.759 ns at the slow
+  corner) still affords for a one-gate change. A longer chain must be
+  timed as a whole.
+
+On release 1.3's layout with the three spares in use, nand3, nor3 and
+mux2 reach 253, 255 and 255 um, at 75, 73 and 57 logic cells beyond 200
+um. Every other kind stays within 185 um.
+
+Wires and masks
+~~~~~~~~~~~~~~~
+
+Stage ``12_pad`` (``flow/pad_eco.tcl``) starts from release 1.3's final
+database as make rebuilds it. Make first compares the final DEF's sha256
+with release 1.3's (``flow/pad_start.sha256``) and stops on a mismatch.
+The stage then:
+
+- clears dont_touch on the three spares and the nets it changes, cuts
+  their inputs from the hold ties and joins them, and moves the flag's D
+  pin to the mux output;
+- routes every net that gained or lost a pin again, incrementally, with
+  the clock nets given way last;
+- mends an antenna fault of a new wire with a free diode of cluster 18;
+- fails if a cell is added, removed, moved or resized, if any clock net's
+  wire differs, if the router or the antenna check leaves a violation, or
+  if setup or hold misses at the slow or fast corner in either mode.
+
+The change may touch Via1 to Metal5. The spares' pins are on Metal1 and
+are reached through Via1, so Metal1 and every layer below it, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 must stay. ``flow/gds_layers.py``
+compares release 1.3's and release 1.4's GDS layer by layer and fails on
+a difference outside Via1 to Metal5.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hstx_pad.toml`` includes the locked limits unchanged, keeps the
+die-area goal, and adds a frozen table whose start is release 1.3's final
+DEF, with ports, pins, pin order, outline, base layers and the clock tree
+kept, and Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 listed as
+unchanged layers. Its own goals:
+
+==============  =====  =================================================
+figure          bound  reason
+==============  =====  =================================================
+cells_added     0      a metal-only change
+cells_removed   0      fill stays
+cells_resized   0      spares keep their masters
+cells_moved     0      base layers frozen
+nets_rerouted   40     the 3 spares touch 16 nets (5 head-bit nets, the
+                       flag's D and Q nets, 3 new nets and 6 hold nets);
+                       release 1.2's ECO moved 16 nets that it did not
+                       touch, and the metal-only trial none
+==============  =====  =================================================
+
+A planted fault of the new logic (the pad decode reading a pad as type 7)
+must fail the bench.

@@ -19,6 +19,12 @@ PAD_START_SHA  = flow/pad_start.sha256
 SPARE_PLAN     = $(PAD_START_DIR)/results/5_spares/plan.tsv
 SPARE_SIGNOFF_START = pad-base
 
+# SPARES IN USE
+# The spare check reads the final layout with the spares that the ECO took, and judges a kind that a
+# change has taken from a cluster at the longer reach.
+SPARE_USED       = $(RESULTS_DIR)/12_pad_used.txt
+SPARE_REACH_USED = 300
+
 # SIGN-OFF AND VIEWS
 override SIGNOFF_CONFIG = signoff/hstx_pad.toml
 override VIEWS_DIR      = views/pad

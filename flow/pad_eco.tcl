@@ -271,6 +271,13 @@ dict for {scene figures} $timing_after {
 if {[llength $misses]} { error "$label: setup or hold misses in [join $misses {, }]" }
 
 # OUTPUTS
+set list [open $::env(RESULTS_DIR)/12_pad_used.txt w]
+foreach cell $patch_cells {
+  lassign $cell name kind
+  puts $list "[[dict get $spare_of $name] getName] $name ($kind), release 1.4 pad packet"
+}
+foreach name $diodes { puts $list "$name antenna diode, release 1.4 pad packet" }
+close $list
 save_stage
 file mkdir $::env(FINAL_DIR)
 write_def $::env(FINAL_DIR)/$::env(DESIGN_TOP).def

@@ -79,7 +79,7 @@ $(SUM_DIR)/pad_spares.sum: FORCE $(pad_spares_inputs) | $(SUM_DIR)
 
 $(PAD_SPARES): $(SUM_DIR)/pad_spares.sum
 	rm -f $@
-	$(MAKE) --no-print-directory spare-find SPARE_CHECK_DEF=$(PAD_START).def SPARE_REQUEST=$(PAD_REQUEST) \
+	$(MAKE) --no-print-directory spare-find SPARE_CHECK_DEF=$(PAD_START).def SPARE_REQUEST=$(PAD_REQUEST) SPARE_USED= \
 	  SPARE_FIND_REPORT=$(BUILD_DIR)/spares/choice.rpt SPARE_FIND_ARGS="--one-cluster --assign $@"
 	@test -s $@ || { echo "pad-spares: the finder chose no spares"; exit 1; }
 

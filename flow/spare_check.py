@@ -19,12 +19,20 @@ parser.add_argument("--rows", type=int, required=True)
 parser.add_argument("--reach", type=float, required=True)
 parser.add_argument("--netlist", required=True, help="the synthesized netlist, whose cells the reach counts")
 parser.add_argument("--plan", required=True, help="the placement stage's plan of every spare")
-parser.add_argument("--used", default="", help="file naming the spares that a change has taken into use")
+parser.add_argument("--used", default="", help="file with a line for each spare that a change has taken into use: "
+                    "the spare, then what it serves")
+parser.add_argument("--reach-used", type=float, help="reach of a kind that a change has taken from a cluster")
 parser.add_argument("--report")
 args = parser.parse_args()
 
 mix = Counter({args.mix[i]: int(args.mix[i + 1]) for i in range(0, len(args.mix), 2)})
-used = set(open(args.used).read().split()) if args.used else set()
+used = {}
+if args.used:
+    for line in open(args.used):
+        words = line.split("#", 1)[0].split()
+        if words:
+            used[words[0]] = " ".join(words[1:]) or "-"
+reach_used = args.reach_used if args.reach_used is not None else args.reach
 sizes, pins = read_lef(args.lef)
 units, components, nets = read_def(args.def_file)
 failures = []
@@ -78,6 +86,8 @@ for name in plan:
 
 # CLUSTERS
 complete = []
+in_use_clusters = []
+in_use = []
 kinds_total = Counter()
 free_total = 0
 lines.append("cluster  x_um      y_um      spares  free  used  ties  status")
@@ -150,18 +160,37 @@ for number in sorted(clusters):
             for inst, _ in loads:
                 if inst not in spares:
                     failures.append(f"{tie} also drives {plain(inst)}, which is no spare of cluster {number}")
+    # Spares in use
+    # Each input is on a net with a driver: a signal, or a hold tie of its own cluster where the change
+    # leaves that input unused.
+    for spare in spares:
+        if spare not in used:
+            continue
+        for pin, kind in pins.get(components[spare][0], {}).items():
+            if kind != "INPUT":
+                continue
+            net = pin_net.get((spare, pin))
+            drivers = [(i, p) for i, p in nets.get(net, []) if direction(i, p) == "OUTPUT"]
+            if net is None or len(drivers) != 1:
+                failures.append(f"{spare}/{pin} is in use but has no single driver")
+            elif SPARE.match(drivers[0][0]) and "_hold" in drivers[0][0] and drivers[0][0] not in holds:
+                failures.append(f"{spare}/{pin} is held by a tie of another cluster")
+        in_use.append(f"used {spare} {components[spare][0]} cluster {number}: {used[spare]}")
     used_here = sum(1 for spare in spares if spare in used)
     free_total += free
     if not status_words and free + used_here == len(spares) and used_here == 0:
         complete.append(number)
+    if not status_words and free + used_here == len(spares) and used_here > 0:
+        in_use_clusters.append(number)
     box_centre = (points.min(axis=0) + points.max(axis=0)) / 2
     lines.append(f"{number:7d}  {box_centre[0]:8.2f}  {box_centre[1]:8.2f}  {len(spares):6d}  {free:4d}  {used_here:4d}  "
                  f"{len(holds):4d}  {' '.join(sorted(set(status_words))) or 'complete' if used_here == 0 else 'in use'}")
 
 # REACH
-# Every logic cell, measured from its centre to the centre of the nearest complete cluster.
+# Every logic cell, measured from its centre to the centre of the nearest complete cluster, or cluster in
+# use once a change has taken spares.
 centres = []
-for number in complete:
+for number in complete + in_use_clusters:
     points = numpy.array([centre(components[m], sizes, units) for m in clusters[number]])
     centres.append((points.min(axis=0) + points.max(axis=0)) / 2)
 logic = [(name, centre(c, sizes, units)) for name, c in components.items()
@@ -181,6 +210,30 @@ else:
     if reach > args.reach:
         failures.append(f"{farthest} lies {reach:.1f} um from the nearest complete cluster, over {args.reach:.0f}")
 
+# REACH BY KIND
+# With spares in use, every logic cell must still find a free spare of each kind: within the reach for
+# a kind that no change has taken, and within the longer reach for a kind that one has.
+kind_lines = []
+taken_kinds = {components[name][0] for name in used if name in components}
+if used and len(logic):
+    positions = numpy.array([position for _, position in logic])
+    for master in sorted(mix):
+        if master in (args.hold_tie, "sg13g2_tiehi"):
+            continue
+        free_points = [centre(components[name], sizes, units) for name, c in components.items()
+                       if c[0] == master and SPARE.match(name) and "_k" in name and name not in used]
+        if not free_points:
+            failures.append(f"no free {master} is left")
+            continue
+        distance = numpy.min([numpy.abs(positions - numpy.array(p)).sum(axis=1) for p in free_points], axis=0)
+        limit = reach_used if master in taken_kinds else args.reach
+        worst = float(distance.max())
+        kind_lines.append(f"reach {master} {worst:.1f} um (limit {limit:.0f} um), {int((distance > args.reach).sum())} "
+                          f"cells over {args.reach:.0f} um")
+        if worst > limit:
+            failures.append(f"{plain(logic[int(distance.argmax())][0])} lies {worst:.1f} um from the nearest free "
+                            f"{master}, over {limit:.0f}")
+
 # REPORT
 spare_count = sum(kinds_total.values())
 lines.insert(0, f"clusters {len(clusters)}, complete {len(complete)}")
@@ -192,10 +245,14 @@ lines.insert(2, f"reach {reach:.1f} um at {farthest} (limit {args.reach:.0f} um)
                 f"logic cells in the layout")
 lines.insert(3, "kinds " + " ".join(f"{master}={kinds_total[master]}" for master in sorted(mix)))
 lines.insert(4, "")
+for index, line in enumerate(in_use + kind_lines):
+    lines.insert(5 + index, line)
+if in_use or kind_lines:
+    lines.insert(5 + len(in_use) + len(kind_lines), "")
 text = "\n".join(lines) + "\n"
 if args.report:
     open(args.report, "w").write(text)
-print("\n".join(lines[:4]))
+print("\n".join(lines[:4] + in_use + kind_lines))
 for failure in failures[:40]:
     print(f"spare-check: {failure}")
 if len(failures) > 40:

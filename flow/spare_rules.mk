@@ -20,7 +20,7 @@ SPARE_USED         ?=
 SPARE_PLAN         ?= $(RESULTS_DIR)/5_spares/plan.tsv
 spare_check_args = --lef $(SC_LEF) --netlist $(NETLIST) --plan $(SPARE_PLAN) --mix $(SPARE_MIX) \
   --hold-tie $(SPARE_HOLD_TIE) --fanout $(SPARE_TIE_FANOUT) --rows $(SPARE_ROWS) --reach $(SPARE_REACH) \
-  $(if $(SPARE_USED),--used $(SPARE_USED))
+  $(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_REACH_USED),--reach-used $(SPARE_REACH_USED))
 
 spare-check: $(SPARE_CHECK_DEF)
 	@mkdir -p $(dir $(SPARE_CHECK_REPORT))
