@@ -7,6 +7,8 @@ later reading of the plan, and further findings from the project's own work on t
 specification. Each row gives the failing case, its severity, the fix (or
 the reason for none) and the run or test that covers it. The status column
 says whether that run exists and passes at the commit named in the README.
+The rows of each table carry a prefix of their own (R, S, L, C, K, D, E,
+G, F, H, SP, P, J), which the other documents use to name them.
 
 First review
 ------------
@@ -915,7 +917,7 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
      - fix
      - covered by
      - status
-   * - S1
+   * - SP1
      - The planted-fault trial looked for ``+ FIRM`` in the DEF, which
        writes every spare as FIXED, so it stopped at its third fault and
        never planted the fourth. A fault that cannot be planted stopped
@@ -927,7 +929,7 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
        drives a logic pin and a logic cell beyond the reach.
      - ``make spare-check-trial VARIANT=spare``: 7 of 7 caught
      - passes
-   * - S2
+   * - SP2
      - The 25 um pin keep-out let the reach loop put a cluster in the
        fabric slot 27.9 um from the ``fab_clk`` pin, which pushed 17 input
        diodes below it. The input antenna check then failed, with 58 of 81
@@ -940,7 +942,7 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
      - ``make input-antennas VARIANT=spare``: 58.5 of 200 at worst, 78 of
        81 inputs with a diode at the pin (run 37's layout)
      - passes
-   * - S3
+   * - SP3
      - The finder ranked spares by distance to the loads alone, so it took
        spares beside the unit gate in the sequencer's column, 1.1 mm from
        the request logic, and its request named no source. One spare lay
@@ -952,7 +954,7 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
        adds over it and marks a leg over the reach.
      - ``make spare-find VARIANT=spare`` (run records of runs 32 to 38)
      - passes
-   * - S4
+   * - SP4
      - Nothing shows that a metal-only change works on this layout, and
        the check measures the reach to complete clusters only, so release
        1.4 fails it once a cluster has a spare in use.
@@ -967,7 +969,7 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
        to release 1.4's plan.
      - ``make spare-eco-trial VARIANT=spare`` (run record of run 38)
      - open (reach with spares in use)
-   * - S5
+   * - SP5
      - Clock gates were counted in their units, so the first-level gates
        beside the clock pins seeded three clusters in the sequencer's
        column, 553 to 608 um from their units' flops, and repair buffers
@@ -979,7 +981,7 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
        fell at the column's top with 188 cells nearest it.
      - stage report ``5_spares.rpt`` of runs 33 and 39
      - passes
-   * - S6
+   * - SP6
      - The count was derived from 2% (33 clusters) while the reach set 84,
        the check's share counted buffers and ties in its denominator, and
        the 0.3 ns budget covers one leg of a change only.
@@ -990,7 +992,7 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
        timed.
      - ``make spare-check VARIANT=spare`` (5.47%)
      - passes
-   * - S7
+   * - SP7
      - The mix lacked three-input gates, a second and2, a delay cell for
        hold and diodes for antennas, which a metal-only change cannot add.
      - moderate
@@ -999,7 +1001,7 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
        select logic of a fix needs it.
      - specification, Mix; spare check kinds
      - passes
-   * - S8
+   * - SP8
      - The constraint and clock checks left out spare clock pins by name,
        so a spare flop taken into use would stay out of the skew figures
        and an unclocked one would be hidden.
@@ -1007,7 +1009,7 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
      - A spare clock pin is left out only while a tie cell drives it.
      - the stages' constraint checks and ``11_eco_clocks.rpt``
      - passes
-   * - S9
+   * - SP9
      - The place test allowed about 32 um around a cluster's own median,
        accepted PLACED, and the hold ties took eight, eight, eight, eight,
        eight and two inputs.

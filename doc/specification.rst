@@ -758,7 +758,7 @@ power grid and the clock structure are release 1.1's. The spares are no
 part of the engine. The logic cell count, the utilization, the gating
 share and the power are given with and without them, and the size of the
 engine is always the count without them. The plan below was reviewed
-before its first layout (review rows S1 to S9).
+before its first layout (review rows SP1 to SP9).
 
 Mix
 ~~~
@@ -1041,7 +1041,7 @@ Every leg is within the 200 um reach. The paths run from the head
 register to the flag register in one ``clk`` cycle, with several
 nanoseconds to spare, so the legs add no risk to setup.
 
-Reach with spares in use (review row S4 of the spare plan) is judged in
+Reach with spares in use (review row SP4 of the spare plan) is judged in
 two ways:
 
 - Every synthesized logic cell must lie within 200 um of a cluster that is

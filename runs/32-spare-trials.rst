@@ -22,7 +22,7 @@ extraction, run for the ECO stage, failed:
 
 Each hold net carried its tie's name, and the two shared a name in the
 parasitics. The nets are now named ``spare_NN_holdK_low``. This layout was
-the one that the plan's review read (review rows S1 to S9).
+the one that the plan's review read (review rows SP1 to SP9).
 
 Run 33: the reviewed plan, with its own pins
 --------------------------------------------

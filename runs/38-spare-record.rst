@@ -97,7 +97,7 @@ spares come from the second ring of clusters, 200 to 247 um from one of
 their pins, where an x1 gate adds 0.30 to 0.37 ns. A change of this size
 can be made from the spares, but not within one leg's budget everywhere:
 its long legs need the clusters' buf_4, and the whole change must be timed
-(review row S6).
+(review row SP6).
 
 Metal-only trial
 ----------------

@@ -124,5 +124,5 @@ the power from ``make power-points``, the rest from sign-off.
 
 Not checked in this run: lock (no locked copy beside the clone), the DRC
 extra rules, and the reach of the spares once a change has taken some
-(review row S4). The release run was not repeated on commit f3566cf, whose
+(review row SP4). The release run was not repeated on commit f3566cf, whose
 change keeps release 1.3's DEF (checked above).
