@@ -142,6 +142,14 @@ if {[info exists ::env(PAD_MOVE)] && $::env(PAD_MOVE)} {
   puts "$label: [$inst getName] moved by one site, as a bad input"
 }
 
+# A bad input for the clock judgement: PAD_TOUCH_CLOCK = 1 routes the flag register's clock leaf net
+# again with the change.
+if {[info exists ::env(PAD_TOUCH_CLOCK)] && $::env(PAD_TOUCH_CLOCK)} {
+  set leaf [[[$block findInst {u_in.flags_q[1]$_DFF_PP0_}] findITerm CLK] getNet]
+  dict set touched [$leaf getName] 1
+  puts "$label: clock net [$leaf getName] routed again, as a bad input"
+}
+
 # ROUTE
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]

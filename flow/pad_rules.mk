@@ -1,5 +1,6 @@
 # PAD ECO RULES
-.PHONY: pad-base pad-source pad-start-check pad-derive pad-prove pad-prove-trial pad-eco
+.PHONY: pad-base pad-source pad-start-check pad-derive pad-prove pad-prove-trial pad-eco pad-eco-trial pad-equiv
+.PHONY: pad-edge-usage pad-picture pad-signoff
 
 # START
 # Release 1.3's layout is built, or found up to date, by the spare build of the same checkout.
@@ -95,3 +96,78 @@ check_inputs_12_pad = flow/clock_check.tcl $(RESULTS_DIR)/12_pad.odb $(ROUTE_COM
 $(eval $(call clock_check_rules,12_pad))
 
 pad-eco: $(RESULTS_DIR)/12_pad.odb $(REPORTS_DIR)/12_pad_clocks.rpt
+
+# ECO STAGE TRIALS
+# The stage must fail on a bad input: a spare moved by one site (a change of the base layers), and the
+# flag register's clock leaf net routed again with the change (a moved clock wire). Each runs into a
+# scratch folder and passes only if the stage stops with the matching error.
+PAD_TRIAL_DIR = $(BUILD_DIR)/eco-trials
+PAD_TRIALS    = move:cells.were.added clock:clock.nets
+
+pad-eco-trial: $(PAD_START).odb $(PAD_SPARES) $(PAD_PROVED)
+	@status=0; for trial in $(PAD_TRIALS); do \
+	  name=$${trial%%:*}; expected=$$(echo $${trial#*:} | tr . ' '); dir=$(PAD_TRIAL_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/results $$dir/reports; \
+	  STAGE=12_pad STAGE_IN=$(PAD_START).odb PAD_MOVE=$$([ $$name = move ] && echo 1 || echo 0) \
+	    PAD_TOUCH_CLOCK=$$([ $$name = clock ] && echo 1 || echo 0) \
+	    RESULTS_DIR=$$dir/results REPORTS_DIR=$$dir/reports FINAL_DIR=$$dir/final \
+	    $(PNR_RUN) -log $$dir/12_pad.log flow/pad_eco.tcl > /dev/null 2>&1; code=$$?; \
+	  verdict=$$(grep -o "pad-eco: .*$$expected.*" $$dir/12_pad.log | head -1); \
+	  if [ $$code -eq 0 ] || [ -z "$$verdict" ]; then \
+	    tail -5 $$dir/12_pad.log; echo "pad-eco-trial: $$name: the stage did not stop as it must"; status=1; \
+	  else echo "pad-eco-trial: $$name: the stage failed as it must: $$verdict"; fi; \
+	done; exit $$status
+
+# EQUIVALENCE
+# The ECO's final netlist, spares included, against the patched RTL that its synthesis read.
+pad-equiv: $(FINAL_DIR)/$(DESIGN_TOP).def
+	@echo "equiv: $(FINAL_DIR)/$(DESIGN_TOP).v against the RTL in $(SYNTH_DIR)/rtl"
+	@EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v EQUIV_DIR=$(BUILD_DIR)/equiv RTL_COPY=$(SYNTH_DIR)/rtl \
+	  RTL_FILES="$(RTL_FILES)" $(EQ_RUN)
+
+# FENCE EDGES
+# The ECO's own incremental global route, written by the stage in the form of the flow's.
+pad-edge-usage: $(RESULTS_DIR)/12_pad.odb
+	@echo "edge-usage: the ECO's global route against the limit of $(EDGE_LIMIT)%"
+	python3 flow/edge_usage.py $(EDGE_GCELLS) --limit $(EDGE_LIMIT)
+
+# MASKS
+# Release 1.4's GDS against release 1.3's, layer by layer: only the layers that the plan allows may differ.
+MASK_BEFORE = $(PAD_START).gds
+MASK_AFTER  = $(FINAL_DIR)/$(DESIGN_TOP).gds
+MASK_REPORT = $(BUILD_DIR)/masks/compare.rpt
+
+# PICTURE
+# The used spares and the rerouted nets on the final layout.
+pad-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
+	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
+	rm -f $(PICTURE_DIR)/pad-eco.png
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def PICTURE_CHANGES=$(abspath $(REPORTS_DIR))/12_changes.rpt \
+	  PICTURE_OUT=$(abspath $(PICTURE_DIR))/pad-eco.png \
+	  $(VIEW_RUN) flow/pad_picture.tcl > $(LOG_DIR)/picture_pad.log 2>&1 || (tail -20 $(LOG_DIR)/picture_pad.log; exit 1)
+	@grep '^picture' $(LOG_DIR)/picture_pad.log
+	@test -s $(PICTURE_DIR)/pad-eco.png || { echo "picture: pad-eco.png is missing"; exit 1; }
+
+# SIGN-OFF
+# Release 1.4's run: the ECO layout and its views, the sign-off command with the release's configuration,
+# and the own checks on the ECO layout with the patched testbench. Every part runs even when one before it
+# fails, and any failure fails the target.
+pad-signoff: gds
+	@mkdir -p $(dir $(SIGNOFF_FULL_OUT))
+	@status=0; \
+	$(MAKE) --no-print-directory VARIANT=spare feed-points-check || status=1; \
+	$(MAKE) --no-print-directory power-points || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL_OUT) > $(SIGNOFF_FULL_OUT).log 2>&1 || status=1; \
+	tail -n 60 $(SIGNOFF_FULL_OUT).log; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v SCAN_CHAIN_REPORT=$(PAD_START_DIR)/reports/5_scan_chains.rpt || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory own-counts OWN_LAYOUT=$(FINAL_DIR)/$(DESIGN_TOP).odb || status=1; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory reset-seeds || status=1; \
+	$(MAKE) --no-print-directory unit-in-patched || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory pin-table-check || status=1; \
+	$(MAKE) --no-print-directory pad-edge-usage || status=1; \
+	$(foreach check,$(SIGNOFF_OWN_CHECKS),$(MAKE) --no-print-directory $(check) || status=1;) \
+	exit $$status
