@@ -988,9 +988,11 @@ gates), since synthesis rebuilt the flag logic. The mix has no nand4,
 nor4 or a221oi, and holds one nand3 and one a22oi a cluster, so that
 patch would take well over 18 spares from several clusters.
 
-We patch at the endpoint instead. While the head word is a pad header the
-malformed flag keeps its value, and otherwise it takes release 1.3's next
-value::
+We write the patch by hand at the endpoint instead, and prove it against
+the synthesis. The 18-cell patch that ``make pad-derive`` writes is kept
+as the record of what synthesis changed and is not used. While the head
+word is a pad header the malformed flag keeps its value, and otherwise it
+takes release 1.3's next value::
 
     pad_header = head[64] & ~head[63] & head[62] & head[61] & ~head[60]
     flags_d[1] = pad_header ? flags_q[1] : flags_d_1p3[1]
@@ -1034,12 +1036,15 @@ cell        spare         leg (um)  reaches
 ==========  ============  ========  ======================================
 nand3_1     spare_18_k14  124       head bits 64, 62 (copy), 61
 nor3_1      spare_18_k15  118       head bits 63, 60
-mux2_1      spare_18_k17  175       flag D net, flag Q net
+mux2_1      spare_18_k17  197       old D net (175), flag Q net (171),
+                                    flag D pin (197)
 ==========  ============  ========  ======================================
 
-Every leg is within the 200 um reach. The paths run from the head
-register to the flag register in one ``clk`` cycle, with several
-nanoseconds to spare, so the legs add no risk to setup.
+Every leg is within the 200 um reach. The mux sits on the flag's D path
+with two legs, from the old D net's driver (a nand3_1) and to the D pin,
+so that path gains about 0.9 ns at the slow corner. The stage reports the
+slack of every path through the three spares at each corner, and sign-off
+times them whole.
 
 Reach with spares in use (review row SP4 of the spare plan) is judged in
 two ways:
@@ -1048,11 +1053,12 @@ two ways:
   complete or in use, as before.
 - Kind by kind, every logic cell must have a free spare of that kind
   within 200 um, and within 300 um for a kind that a change has taken
-  from a cluster. The next cluster stands about 255 um or less from any
-  cell that lost its nearest one. An x1 gate over 300 um adds 0.45 ns, which
-  the tightest gate-enable path of release 1.3 (+0.759 ns at the slow
-  corner) still affords for a one-gate change. A longer chain must be
-  timed as a whole.
+  from a cluster. Beyond 200 um the leg goes through the buf_4 of the
+  spare's own cluster, whose 0.247 ns and 0.023 ns per 100 um make 300 um
+  cost 0.32 ns, the budget of a direct 200 um leg. A weak kind (nor3_1,
+  about 0.33 ns per 100 um at the slow corner) drives any leg longer than
+  a few tens of microns through that buf_4 as well. A change whose path
+  has two legs or more is timed as a whole, as release 1.4's is.
 
 On release 1.3's layout with the three spares in use, nand3, nor3 and
 mux2 reach 253, 255 and 255 um, at 75, 73 and 57 logic cells beyond 200
@@ -1070,11 +1076,16 @@ The stage then:
   their inputs from the hold ties and joins them, and moves the flag's D
   pin to the mux output;
 - routes every net that gained or lost a pin again, incrementally, with
-  the clock nets given way last;
-- mends an antenna fault of a new wire with a free diode of cluster 18;
+  the clock nets routed first so that the new wires give way to them;
+- mends an antenna fault of a rerouted net with the free spare diode
+  nearest the pin that breaks the ratio, of any cluster;
+- checks first that the database it reads writes release 1.3's DEF,
+  byte for byte;
 - fails if a cell is added, removed, moved or resized, if any clock net's
-  wire differs, if the router or the antenna check leaves a violation, or
-  if setup or hold misses at the slow or fast corner in either mode.
+  wire differs, if more nets are rerouted than the goal below allows, if
+  the router or the antenna check leaves a violation, if slew, load or
+  fanout violations rise, or if setup or hold misses at any of the three
+  corners in either mode (the router's extraction with sign-off's rules).
 
 The change may touch Via1 to Metal5. The spares' pins are on Metal1 and
 are reached through Via1, so Metal1 and every layer below it, TopVia1,

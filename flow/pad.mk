@@ -19,6 +19,11 @@ PAD_START_SHA  = flow/pad_start.sha256
 SPARE_PLAN     = $(PAD_START_DIR)/results/5_spares/plan.tsv
 SPARE_SIGNOFF_START = pad-base
 
+# ECO STAGE
+# The plan's bound on rerouted nets, which sign-off's goal repeats.
+PAD_REROUTE_LIMIT = 40
+export PAD_START_SHA PAD_REROUTE_LIMIT
+
 # SPARES IN USE
 # The spare check reads the final layout with the spares that the ECO took, and judges a kind that a
 # change has taken from a cluster at the longer reach.

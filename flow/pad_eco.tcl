@@ -3,14 +3,54 @@ source flow/corners.tcl
 source flow/gcell_usage.tcl
 source flow/eco_states.tcl
 
-read_built_stage {slow fast}
+read_built_stage {slow typ fast}
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set label pad-eco
 
+# START
+# The database must be release 1.3's own: its DEF, written afresh here, must have the recorded sha256.
+write_def $::env(RESULTS_DIR)/12_pad_start.def
+set handle [open $::env(PAD_START_SHA)]
+set expected [string trim [read $handle]]
+close $handle
+set found [lindex [exec sha256sum $::env(RESULTS_DIR)/12_pad_start.def] 0]
+if {$found ne $expected} { error "$label: the start database writes a DEF of sha256 $found, not release 1.3's $expected" }
+puts "$label: the start database is release 1.3's ($found)"
+
+# TIMING
+# Every corner in both modes, from the router's extractor with sign-off's rules.
+proc time_corners {label spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $spef
+    read_spef -corner ${corner}_shift $spef
+  }
+  set figures [dict create]
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    dict set figures $scene [list $setup $hold]
+    puts [format "pad-eco: %s %s setup %.3f hold %.3f" $label $scene $setup $hold]
+  }
+  return $figures
+}
+
+proc electrical_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+
+proc wire_length {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? 0 : [um [$wire getLength]]}]
+}
+
 set start_cells [cell_states 0]
 set start_wires [wire_states]
-set timing_before [time_layout before $::env(RESULTS_DIR)/12_pad_before.spef $label]
+set timing_before [time_corners before $::env(RESULTS_DIR)/12_pad_before.spef]
+set electrical_before [electrical_count]
 
 # PATCH AND SPARES
 # The patch's cells, in file order, take the spares that the finder chose for its request lines, in the
@@ -151,6 +191,10 @@ if {[info exists ::env(PAD_TOUCH_CLOCK)] && $::env(PAD_TOUCH_CLOCK)} {
 }
 
 # ROUTE
+set length_before [dict create]
+foreach name [dict keys $touched] {
+  dict set length_before $name [wire_length [$block findNet $name]]
+}
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -172,28 +216,36 @@ route_detail
 # A new wire that breaks the antenna ratio gets a free diode of the cluster that serves the change,
 # joined by wire alone, and the net is routed again.
 proc antenna_nets {report} {
-  set nets {}
+  set nets [dict create]
+  set net ""
   set handle [open $report]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} { lappend nets $name }
+    if {[regexp {^\s*Net:?\s+(\S+)} $line -> net]} { dict set nets $net {} }
+    if {$net ne "" && [regexp {^\s*Pin:?\s+(\S+)/\S+} $line -> inst]} { dict lappend nets $net $inst }
   }
   close $handle
-  return [lsort -unique $nets]
+  return $nets
 }
 set antennas [check_antennas -report_file $reports/12_antenna.rpt]
 set diodes {}
 for {set round 0} {$antennas > 0 && $round < 2} {incr round} {
-  set cluster [cluster_of [[dict get $spare_of [lindex $patch_cells 0 0]] getName]]
   set nets [antenna_nets $reports/12_antenna.rpt]
-  if {![llength $nets]} { error "$label: $antennas antenna violations, but no net named in the report" }
+  if {![dict size $nets]} { error "$label: $antennas antenna violations, but no net named in the report" }
   global_route -start_incremental
-  foreach name $nets {
+  dict for {name pins} $nets {
+    # The free spare diode nearest the first pin that breaks the ratio, of any cluster.
+    set anchor [expr {[llength $pins] ? [$block findInst [lindex $pins 0]] : [[lindex [[$block findNet $name] getITerms] 0] getInst]}]
+    lassign [inst_centre $anchor] ax ay
     set diode ""
+    set best 0
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $::env(ANTENNA_DIODE) || ![string match spare_${cluster}_k* [$inst getName]]} continue
-      if {[[$inst findITerm A] getNet] eq "NULL" && [$inst getName] ni $diodes} { set diode $inst; break }
+      if {[[$inst getMaster] getName] ne $::env(ANTENNA_DIODE) || ![string match spare_*_k* [$inst getName]]} continue
+      if {[[$inst findITerm A] getNet] ne "NULL" || [$inst getName] in $diodes} continue
+      lassign [inst_centre $inst] dx dy
+      set distance [expr {abs($dx - $ax) + abs($dy - $ay)}]
+      if {$diode eq "" || $distance < $best} { set diode $inst; set best $distance }
     }
-    if {$diode eq ""} { error "$label: cluster $cluster has no free diode for $name" }
+    if {$diode eq ""} { error "$label: no free spare diode is left for $name" }
     $diode setDoNotTouch 0
     [$diode findITerm A] connect [$block findNet $name]
     $diode setDoNotTouch 1
@@ -237,14 +289,35 @@ set list [open $reports/12_changes.rpt w]
 dict for {name inst} $spare_of { puts $list "used [$inst getName] [[$inst getMaster] getName] $name" }
 foreach name $diodes { puts $list "used $name $::env(ANTENNA_DIODE) diode" }
 foreach name [lsort $changed_cells] { puts $list "changed $name" }
-foreach name [lsort $rerouted] { puts $list "rerouted $name[expr {[dict exists $touched $name] ? "" : " (not touched)"}]" }
+foreach name [lsort $rerouted] {
+  set note [expr {[dict exists $touched $name] ? "" : " (not touched)"}]
+  set before [expr {[dict exists $length_before $name] ? [dict get $length_before $name] : [dict get $start_wires $name]}]
+  puts $list [format "rerouted %s%s wire %s to %.1f um" $name $note $before [wire_length [$block findNet $name]]]
+}
 close $list
 set untouched [llength [lmap name $rerouted { if {[dict exists $touched $name]} continue; set name }]]
 puts "$label: [llength $changed_cells] cells changed, [llength $rerouted] nets with other wires ($untouched not touched),\
   [llength $moved_clocks] clock nets moved, router violations $violations, antenna violations $antennas"
 
 # TIMING AFTER
-set timing_after [time_layout after $::env(RESULTS_DIR)/12_pad_after.spef $label]
+set timing_after [time_corners after $::env(RESULTS_DIR)/12_pad_after.spef]
+set electrical_after [electrical_count]
+puts "$label: slew, load and fanout violations $electrical_before before, $electrical_after after"
+
+# The paths through the patch, at the slow corner for setup and the fast corner for hold.
+set paths [open $reports/12_pad_paths.rpt w]
+foreach cell $patch_cells {
+  set inst [dict get $spare_of [lindex $cell 0]]
+  set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+  set pin [$inst getName]/[[$output getMTerm] getName]
+  foreach {delay scene} {max slow min fast max slow_shift min fast_shift} {
+    with_output_to_variable text { report_checks -through [get_pins $pin] -path_delay $delay -corner $scene -format full -digits 3 }
+    puts $paths "THROUGH $pin $delay $scene\n$text"
+    if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} { error "$label: no path through $pin at $scene ($delay)" }
+    puts "$label: through $pin $delay $scene slack $slack"
+  }
+}
+close $paths
 set summary [open $reports/12_summary.rpt w]
 foreach scene [dict keys $timing_before] {
   lassign [dict get $timing_before $scene] setup_before hold_before
@@ -259,6 +332,8 @@ puts $summary "touched [dict size $touched]"
 puts $summary "overflow $overflow"
 puts $summary "router_violations $violations"
 puts $summary "antenna_violations $antennas"
+puts $summary "electrical_before $electrical_before"
+puts $summary "electrical_after $electrical_after"
 close $summary
 write_worst_paths $reports/12_pad
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_electrical.rpt
@@ -271,6 +346,10 @@ if {[llength $moved_clocks]} {
   error "$label: the router moved the wires of [llength $moved_clocks] clock nets: [join $moved_clocks {, }]"
 }
 if {$violations > 0 || $antennas > 0} { error "$label: the route ends with $violations router and $antennas antenna violations" }
+if {$electrical_after > $electrical_before} { error "$label: slew, load or fanout violations rose from $electrical_before to $electrical_after" }
+if {[llength $rerouted] > $::env(PAD_REROUTE_LIMIT)} {
+  error "$label: [llength $rerouted] nets were rerouted, over the plan's $::env(PAD_REROUTE_LIMIT)"
+}
 set misses {}
 dict for {scene figures} $timing_after {
   lassign $figures setup hold

@@ -87,7 +87,7 @@ $(PAD_SPARES): $(SUM_DIR)/pad_spares.sum
 # ECO STAGE
 # Release 1.3's final database with the patch joined to its spares by wire alone.
 export PAD_PATCH PAD_SPARES
-stage_inputs_12_pad = flow/pad_eco.tcl flow/eco_states.tcl $(PAD_START).odb $(PAD_PATCH) $(PAD_SPARES) $(PAD_PROVED) \
+stage_inputs_12_pad = flow/pad_eco.tcl flow/eco_states.tcl $(PAD_START).odb $(PAD_PATCH) $(PAD_SPARES) $(PAD_PROVED) $(PAD_START_SHA) \
   flow/pad.mk $(ROUTE_COMMON)
 $(eval $(call stage_rules,12_pad))
 $(RESULTS_DIR)/12_pad.odb: | pad-start-check
