@@ -9,12 +9,13 @@ set reports $::env(REPORTS_DIR)
 set label pad-eco
 
 # START
-# The database must be release 1.3's own: its DEF, written afresh here, must have the recorded sha256.
+# The database must be release 1.3's own: its DEF, written afresh here, must have the recorded sha256
+# once the writer's line naming the tool, which release 1.3's final DEF lacks, is taken out.
 write_def $::env(RESULTS_DIR)/12_pad_start.def
 set handle [open $::env(PAD_START_SHA)]
 set expected [string trim [read $handle]]
 close $handle
-set found [lindex [exec sha256sum $::env(RESULTS_DIR)/12_pad_start.def] 0]
+set found [lindex [exec sh -c "grep -v '^# generated-by:' $::env(RESULTS_DIR)/12_pad_start.def | sha256sum"] 0]
 if {$found ne $expected} { error "$label: the start database writes a DEF of sha256 $found, not release 1.3's $expected" }
 puts "$label: the start database is release 1.3's ($found)"
 

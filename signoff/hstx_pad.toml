@@ -141,9 +141,14 @@ figure = "nets_rerouted"
 max = 40
 
 # FAULTS
-# The new logic's planted fault: the pad decoded as type 7. Reading flow/pad.mk writes the patched copy
-# again, and the bench must then fail.
+# Planted faults of the new logic: the pad decoded as type 7, and the pad left in the unknown-type term.
+# Reading flow/pad.mk writes the patched copy again, and the bench must then fail.
 [[fault]]
 patch = "tests/faults/pad_as_type7.patch"
+build = "make VARIANT=pad pad-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pad_sets_malformed.patch"
 build = "make VARIANT=pad pad-source"
 fails = "bench"
