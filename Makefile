@@ -38,7 +38,7 @@ export SIGNOFF_MODE = func
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
 COMMON = flow/common.tcl flow/config.mk $(VARIANT_FILE) $(SDC_FILE) $(TOOL_FILES) Makefile
 
-.PHONY: power-share all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final edge-usage signoff power-points pin-table pin-table-check ci units signoff-bench signoff-early clean FORCE
+.PHONY: power-share power-share-diff all synth floorplan pdn place check-floorplan feed-points feed-points-check equiv picture picture-final edge-usage signoff power-points pin-table pin-table-check ci units signoff-bench signoff-early clean FORCE
 .SECONDARY:
 all: place
 
@@ -277,13 +277,22 @@ power-points:
 	python3 flow/power_points.py $(POWER_RUNS:%=$(POWER_OUT)/%/report.json)
 
 # POWER SHARES
-# What each operating point's standard-cell power is spent in: the clock tree from the pins to the
-# first-level gates and below them, the gates, flops, other logic and leakage.
+# What each operating point's standard-cell power is spent in, by category (the clock tree from the pins
+# to the first-level gates and below them, the gates, flops, other logic, unused spare cells) and by
+# unit, in mW and as a share of full load. Both read the power points of the last make power-points and
+# the final netlist, and write POWER_SHARE_FILE. make power-share-diff compares it with another build's
+# (POWER_SHARE_BASE), point by point.
+POWER_SHARE_FILE ?= $(POWER_OUT)/share.tsv
+POWER_SHARE_BASE ?=
+
 power-share:
-	@for point in $(POWER_RUNS); do \
-	  echo "power-share: $$point"; \
-	  python3 flow/power_share.py $(POWER_OUT)/$$point/power/instances.tsv $(FINAL_DIR)/$(DESIGN_TOP).v $(ROOT_GATES) || exit 1; \
-	done
+	python3 flow/power_share.py --netlist $(FINAL_DIR)/$(DESIGN_TOP).v --roots $(foreach gate,$(ROOT_GATES),'$(gate)') \
+	  $(if $(SPARE_CELLS),--spares $(foreach pattern,$(SPARE_CELLS),'$(pattern)')) --out $(POWER_SHARE_FILE) \
+	  $(foreach point,$(POWER_RUNS),--point $(point)=$(POWER_OUT)/$(point))
+
+power-share-diff:
+	@test -n "$(POWER_SHARE_BASE)" || { echo "power-share-diff: set POWER_SHARE_BASE"; exit 1; }
+	python3 flow/power_share.py --compare $(POWER_SHARE_BASE) $(POWER_SHARE_FILE)
 
 # PIN TABLES
 # The pin tables of the integration notes come from the final DEF and the constraints of mode func as the
