@@ -176,6 +176,9 @@ Records:
   the fence edge check, run 39 the record run of the layout that passes
   it, and run 40 the release run. ``spare-clusters.png`` shows the spare
   cells of run 39's layout.
+- Idle power of release 1.3, the standard-cell power of release 1.1's and
+  release 1.3's operating points split by category and by unit, which puts
+  release 1.3's extra 0.031 mW at idle in the root clock tree.
 
 ``compact-routed.png`` (cells by unit) and ``compact-congestion.png`` (the
 viewer's routing heat map) are of run 28's final layout.
