@@ -191,45 +191,13 @@ endef
 signoff-bench:
 	$(call signoff_partial,--only $(SIGNOFF_BENCH) --out $(SIGNOFF_OUT)/ci-bench,ci-bench)
 
-.PHONY: ci-benches ci-bench-release ci-bench-flag ci-bench-spare
-ci-benches: ci-bench-release ci-bench-spare
-ci-bench-release:
-	$(MAKE) --no-print-directory signoff-bench THREADS=7
-ci-bench-flag:
-	$(MAKE) --no-print-directory signoff-bench VARIANT=flag THREADS=7
-ci-bench-spare:
-	$(MAKE) --no-print-directory signoff-bench VARIANT=spare THREADS=7
-
 signoff-early: $(RESULTS_DIR)/6_place.odb
 	$(call signoff_partial,--early $(RESULTS_DIR)/6_place.def --out $(SIGNOFF_OUT)/ci-early,ci-early)
 
 # CONTINUOUS INTEGRATION
-# Each step runs only if every step before it passed. The sign-off bench and mutants of the release and
-# of the patched copy run side by side, on seven threads each. Releases 1.2 and 1.3 share the patched
-# sources, so the copy's bench runs once, in the release 1.3 build. The release and release 1.3 are each
-# placed, proved and checked early, and release 1.3's spares are checked at placement, against planted
-# faults too. The compact derivative, whose layout release 1.1 signed off, is left to make signoff: its
-# floorplan is still built here for release 1.3's pins, and its feed points are release 1.3's.
-ci:
-	$(MAKE) model-test
-	$(MAKE) vectors-check
-	$(MAKE) -j 2 ci-benches
-	$(MAKE) bench
-	$(MAKE) bench-rules-check
-	$(MAKE) reset-seeds
-	$(MAKE) unit-in-patched VARIANT=spare
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) signoff-early
-	$(MAKE) check-floorplan
-	$(MAKE) feed-points-check
-	$(MAKE) place VARIANT=spare
-	$(MAKE) equiv VARIANT=spare
-	$(MAKE) signoff-early VARIANT=spare
-	$(MAKE) check-floorplan VARIANT=spare
-	$(MAKE) feed-points-check VARIANT=spare
-	$(MAKE) spare-check VARIANT=spare SPARE_CHECK_DEF=build/spare/flow/results/6_place.def
-	$(MAKE) spare-check-trial VARIANT=spare SPARE_CHECK_DEF=build/spare/flow/results/6_place.def
+# The steps that make ci runs stand in flow/ci.mk, which no stage reads, so that they can change without
+# building the layouts again.
+include flow/ci.mk
 
 # SIGN-OFF
 # Rebuilds the layout to GDS through the ECO stage, builds the hand-off views, runs the sign-off command
