@@ -85,3 +85,43 @@ spare-eco-trial: $(FINAL_DIR)/$(DESIGN_TOP).def
 	signoff run signoff/hstx_spare_trial.toml --only frozen -j $(THREADS) --out $(SPARE_TRIAL_DIR)/signoff \
 	  > $(SPARE_TRIAL_DIR)/signoff.log 2>&1; grep -E '^(PASS|FAIL|SIGNOFF)|fail ' $(SPARE_TRIAL_DIR)/signoff.log; \
 	  grep -q '^PASS  frozen' $(SPARE_TRIAL_DIR)/signoff.log
+
+# SPARE FLOP TRIAL
+# A change that needs state, made in the metal layers alone on the final layout: a spare flop of
+# SPARE_FLOP_CLUSTER joins the nearest leaf net of its unit's gated clock and its unit's reset, and with
+# the cluster's or2 holds a sticky copy of a register of the unit. A net already at SPARE_FLOP_FANOUT,
+# Liberty's limit, is passed over for the next nearest. The stage fails if a cell is added, removed,
+# moved or resized, or the router leaves a violation. The clock check and sign-off's frozen check then
+# read the result. The trial writes only to SPARE_FLOP_DIR.
+SPARE_FLOP_DIR     = $(BUILD_ROOT)/flop-trial
+SPARE_FLOP_CLUSTER = 1
+SPARE_FLOP_FANOUT  = 8
+SPARE_FLOP_MOVE    = 0
+# Sign-off's clock_tree item fails on the new sink, which is a change of the tree. The others must pass.
+SPARE_FLOP_KEPT    = ports pins pin_order outline placement base_layers
+
+.PHONY: spare-flop-trial
+spare-flop-trial: $(FINAL_DIR)/$(DESIGN_TOP).def $(REPORTS_DIR)/11_eco_clocks.rpt
+	rm -rf $(SPARE_FLOP_DIR)
+	mkdir -p $(SPARE_FLOP_DIR)
+	STAGE=spare_flop_trial STAGE_IN=$(FINAL_DIR)/$(DESIGN_TOP).odb TRIAL_DIR=$(SPARE_FLOP_DIR) \
+	  REPORTS_DIR=$(SPARE_FLOP_DIR) TRIAL_PLAN_REPORT=$(REPORTS_DIR)/5_spares.rpt TRIAL_CLUSTER=$(SPARE_FLOP_CLUSTER) \
+	  TRIAL_FANOUT=$(SPARE_FLOP_FANOUT) TRIAL_MOVE=$(SPARE_FLOP_MOVE) \
+	  $(PNR_RUN) -log $(SPARE_FLOP_DIR)/trial.log flow/spare_flop_trial.tcl > /dev/null 2>&1 \
+	  || { grep -E '^(spare-flop-trial|Error)' $(SPARE_FLOP_DIR)/trial.log; exit 1; }
+	$(PNR_CHECK) $(SPARE_FLOP_DIR)/trial.log
+	@grep '^spare-flop-trial' $(SPARE_FLOP_DIR)/trial.log
+	STAGE=flop_trial_clocks CHECK_DB=$(SPARE_FLOP_DIR)/hstx.odb RESULTS_DIR=$(SPARE_FLOP_DIR) \
+	  CLOCK_REPORT=$(SPARE_FLOP_DIR)/clocks.rpt \
+	  $(PNR_RUN) -log $(SPARE_FLOP_DIR)/clocks.log flow/clock_check.tcl > /dev/null 2>&1 \
+	  || { tail -12 $(SPARE_FLOP_DIR)/clocks.log; exit 1; }
+	$(PNR_CHECK) $(SPARE_FLOP_DIR)/clocks.log
+	@echo "spare-flop-trial: clock check of the final layout"; cat $(REPORTS_DIR)/11_eco_clocks.rpt
+	@echo "spare-flop-trial: clock check of the result"; cat $(SPARE_FLOP_DIR)/clocks.rpt
+	signoff run signoff/hstx_spare_flop_trial.toml --only frozen -v -j $(THREADS) --out $(SPARE_FLOP_DIR)/signoff \
+	  > $(SPARE_FLOP_DIR)/signoff.log 2>&1; grep -E '^(PASS|FAIL|SIGNOFF|figures)|^ +(pass|fail|note)' $(SPARE_FLOP_DIR)/signoff.log
+	@for item in $(SPARE_FLOP_KEPT); do \
+	  grep -q "^ *pass $$item: " $(SPARE_FLOP_DIR)/signoff.log \
+	    || { echo "spare-flop-trial: sign-off's frozen check did not pass $$item"; exit 1; }; \
+	done
+	@echo "spare-flop-trial: PASS"
