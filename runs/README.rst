@@ -176,6 +176,10 @@ Records:
   the fence edge check, run 39 the record run of the layout that passes
   it, and run 40 the release run. ``spare-clusters.png`` shows the spare
   cells of run 39's layout.
+- Spare flop trial, the first spare flop taken into use, in metal alone on
+  run 40's layout, with the new sink's arrival, hold and setup into and out
+  of it, the clock check and sign-off's frozen check, and a moved flop as
+  the bad input.
 
 ``compact-routed.png`` (cells by unit) and ``compact-congestion.png`` (the
 viewer's routing heat map) are of run 28's final layout.
