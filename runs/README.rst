@@ -12,11 +12,9 @@ run 03 they come with ideal clocks and placement parasitics from
 the count of overflowing gcells in the estimate that ``place.tcl`` runs.
 Later runs count them in the global route stage.
 
-=====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ==========
-Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS     Congested   DRC    Cell area      RTL commit
+=====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ===Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS     Congested   DRC    Cell area      RTL commit
                                                      (ns)     (ns)               gcells             (um2, util.)
-=====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ==========
-01     first placed run        placement   +1.016    0.000    -0.417 / -22.6     745         0      2,680,657,     d3417c5
+=====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ===01     first placed run        placement   +1.016    0.000    -0.417 / -22.6     745         0      2,680,657,     d3417c5
                                                                                                     58%
 02     equivalence             synthesis,  n/a       n/a      n/a                n/a         n/a    n/a            d3417c5
        (no answer, then pass)  placement
@@ -104,8 +102,7 @@ Run    What                    Reached     WNS (ns)  TNS      Hold WNS / TNS    
 31     release run of          sign-off    +0.727    0.000    +0.047 / 0         0           0      2,755,642,     8f45071
        release 1.2 (SIGNOFF                                   (func, fast)                          74%            and eco/
        PASS, release bars)
-=====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ==========
-
+=====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ===
 The RTL commit names the text that was synthesized. The flow changes that
 each record describes were not always committed when the run was made. For
 runs 01 to 03, which stop at placement, DRC counts the legality findings of
@@ -179,6 +176,10 @@ Records:
 - Idle power of release 1.3, the standard-cell power of release 1.1's and
   release 1.3's operating points split by category and by unit, which puts
   release 1.3's extra 0.031 mW at idle in the root clock tree.
+- Spare flop trial, the first spare flop taken into use, in metal alone on
+  run 40's layout, with the new sink's arrival, hold and setup into and out
+  of it, the clock check and sign-off's frozen check, and a moved flop as
+  the bad input.
 
 ``compact-routed.png`` (cells by unit) and ``compact-congestion.png`` (the
 viewer's routing heat map) are of run 28's final layout.
