@@ -918,6 +918,22 @@ nearest chain.
   Q at 0 from their held reset. The random-start resets run on the RTL,
   which has no spares.
 
+Idle power
+~~~~~~~~~~
+
+Release 1.3 draws 0.916 mW of standard-cell power at idle, 14.1% of full
+load, against 0.885 mW (13.6%) in release 1.1. Almost all of the 0.031 mW
+is the root clock tree between the clock pins and the first-level gates and
+ungated flops, which grew from 49 to 61 buffers (0.388 to 0.419 mW). In
+release 1.3's layout u_in's synchronizers and reset handshake, which are
+ungated, lie along the west edge, so the root trees reach farther and
+branch more. That tree runs at every operating point, so one carrier and
+full load rise by the same amount. The spare cells add 0.0004 mW of
+leakage, and the resynthesized flops and logic 0.0005 mW net (``make
+power-share`` on run 28's layout and run 40's power runs, run record Idle
+power of release 1.3). Which change of release 1.3 moved those flops was
+not laid out alone.
+
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 

@@ -1,6 +1,6 @@
 # PAD ECO RULES
 .PHONY: pad-base pad-source pad-start-check pad-derive pad-prove pad-prove-trial pad-eco pad-eco-trial pad-equiv
-.PHONY: pad-edge-usage pad-picture pad-signoff
+.PHONY: pad-edge-usage pad-picture pad-signoff pad-wires pad-wires-trial
 
 # START
 # Release 1.3's layout is built, or found up to date, by the spare build of the same checkout.
@@ -171,3 +171,20 @@ pad-signoff: gds
 	$(MAKE) --no-print-directory pad-edge-usage || status=1; \
 	$(foreach check,$(SIGNOFF_OWN_CHECKS),$(MAKE) --no-print-directory $(check) || status=1;) \
 	exit $$status
+
+# WIRES
+# Release 1.4's final DEF against release 1.3's, net by net on the whole text of each net: no clock net may
+# differ, and no more nets than the plan allows. The stage's own count compares wire lengths only.
+PAD_WIRES_REPORT = $(BUILD_DIR)/eco/wires.rpt
+pad-wires: $(FINAL_DIR)/$(DESIGN_TOP).def
+	python3 flow/def_wires.py $(PAD_START).def $(FINAL_DIR)/$(DESIGN_TOP).def --limit $(PAD_REROUTE_LIMIT) --report $(PAD_WIRES_REPORT)
+
+# The comparison must fail on the final DEF with one clock wire moved by a track.
+pad-wires-trial: $(FINAL_DIR)/$(DESIGN_TOP).def
+	@mkdir -p $(BUILD_DIR)/eco/wires-trial
+	python3 flow/def_wires_fault.py $(FINAL_DIR)/$(DESIGN_TOP).def $(BUILD_DIR)/eco/wires-trial/hstx.def
+	@python3 flow/def_wires.py $(PAD_START).def $(BUILD_DIR)/eco/wires-trial/hstx.def --limit $(PAD_REROUTE_LIMIT) \
+	  --report $(BUILD_DIR)/eco/wires-trial/wires.rpt > /dev/null; status=$$?; grep '^def-wires' $(BUILD_DIR)/eco/wires-trial/wires.rpt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^def-wires: clock nets differ' $(BUILD_DIR)/eco/wires-trial/wires.rpt; then \
+	    echo "pad-wires-trial: the comparison did not fail on the moved clock wire"; exit 1; fi; \
+	  echo "pad-wires-trial: the comparison failed as it must"
