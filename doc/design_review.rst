@@ -1018,3 +1018,196 @@ layout (run 33), and the release's layout (run 38) keeps the fixes.
        requires FIXED, and the inputs are dealt to the ties in turn.
      - ``make spare-check-trial VARIANT=spare`` (scattered fault)
      - passes
+
+Release 1.4 plan review
+-----------------------
+
+The plan of the specification's section "Release 1.4: pad packets" was
+read by a reviewer who had no part in it, with release 1.3's layout, the
+proof's report and the scripts, before the first ECO run. Rows P1 to P5
+were to be fixed before that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - The build named a bench run ``pad`` that no bench had, and the
+       planted fault (pad decoded as type 7) was caught only because the
+       errors run expects type 7 to be malformed. Dropping the RTL patch
+       would have passed every run.
+     - serious
+     - ``eco/pad/bench.patch`` adds the pad run, with pads in every place
+       of the interface note and lengths 0, 1 and 255, and types 0, 7 and
+       15. A second planted fault leaves the pad in the unknown-type term,
+       which only the pad run catches.
+     - ``make bench VARIANT=pad``; sign-off's faults group
+     - see README
+   * - P2
+     - The plan said Metal1 stays, but every new connection lands a Via1
+       on a spare's Metal1 pin. Sign-off's frozen check counts each such
+       via as a Metal1 change (9 in the first ECO run, 3 in the metal-only
+       trial).
+     - serious
+     - The merged Metal1 of the GDS is unchanged (every new Via1 lies in
+       pin metal), and ``make mask-compare`` fails on any Metal1
+       difference. Sign-off's frozen layers are TopVia1 to TopMetal2, and
+       the specification says why Metal1 is held by the mask comparison.
+     - ``make mask-compare VARIANT=pad``
+     - see README
+   * - P3
+     - The mask comparison that the plan named did not exist, and the
+       masks to make again were not listed.
+     - serious
+     - ``flow/gds_layers.py`` compares merged shapes layer by layer and the
+       top cell's instances, and ``make mask-compare-trial`` fails it with
+       a cell moved by a site. The integration notes list the masks.
+     - ``make mask-compare-trial VARIANT=pad``
+     - see README
+   * - P4
+     - The finder left out the mux's legs on the flag's D path, from the
+       old D net's driver and back to the D pin, about 190 um each.
+     - moderate
+     - The request names the driver and the D pin, and the finder counts
+       them (197 um longest). The stage reports every path through the
+       spares at every corner: 4.27 ns setup and 0.407 ns hold at worst.
+     - ``12_pad_paths.rpt`` of the ECO stage
+     - passes
+   * - P5
+     - The 300 um reach of a taken kind was derived from nand2_1, while a
+       nor3_1 at 22 fF already takes 0.48 ns at the slow corner.
+     - moderate
+     - A leg over 200 um goes through the cluster's buf_4 (300 um for 0.32
+       ns), a weak kind drives any long leg through it, and a change of two
+       legs or more is timed whole.
+     - specification, Spares and reach
+     - passes
+   * - P6
+     - The stage timed the slow and fast corners only, did not judge slew,
+       load or fanout, nor the rerouted count against the goal.
+     - moderate
+     - The stage times all three corners in both modes, fails on new slew,
+       load or fanout violations and on more rerouted nets than 40, and
+       ``make pad-wires`` compares every net's whole DEF text.
+     - ``make pad-eco VARIANT=pad``; ``make pad-wires-trial VARIANT=pad``
+     - passes
+   * - P7
+     - Whole nets are routed again, net2516 among them, whose loads run to
+       u_sel 900 um away, and only cluster 18's diodes could mend an
+       antenna fault.
+     - minor
+     - The diode is the free spare diode nearest the pin that breaks the
+       ratio, of any cluster, and the change report gives each net's wire
+       length before and after. The whole-net reroute stays (net2516 grew
+       from 1,124 to 1,233 um).
+     - ``12_changes.rpt`` of the ECO stage
+     - passes
+   * - P8
+     - Confirmation: in every case of the interface note the patched flag
+       takes release 1.4's next value, and the proof holds for every state.
+       The proof does not cover scan capture mode or the spares' own tie
+       inputs.
+     - none
+     - The final netlist, spares included, is proved against the patched
+       RTL by the equivalence checker, and by sign-off's equiv and rtl
+       checks.
+     - ``make pad-equiv VARIANT=pad``; sign-off equiv, rtl
+     - see README
+   * - P9
+     - The plan did not say that the patch is written by hand rather than
+       derived, nor that the derived 18-cell patch is unused.
+     - minor
+     - Both are stated in the specification.
+     - specification, Release 1.4, Logic
+     - passes
+   * - P10
+     - The integration notes said nothing of release 1.4: scan patterns,
+       the flag gate's extra openings, the chip's fill.
+     - moderate
+     - The integration notes give release 1.4's changes for the chip.
+     - integration notes, Release 1.4
+     - see README
+   * - P11
+     - The start check read the DEF while the stage reads the database.
+     - moderate
+     - The stage writes its start database's DEF and compares its sha256.
+     - the ECO stage's log
+     - passes
+   * - P12
+     - Confirmation: 16 touched nets, the goal of 40 and the frozen layers
+       are consistent, given P2.
+     - none
+     - none
+     - sign-off frozen and goals
+     - passes
+
+Findings from reading release 1.3
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - J1
+     - Run 40 was made at commit e9d36ca, where the compact build that
+       release 1.3's sign-off makes for its frozen start took release 1.3's
+       wire limit from the environment. The fix, f3566cf, came after the
+       release run, which was not repeated.
+     - serious
+     - Release 1.4's ECO runs only on release 1.3's own final layout: make
+       compares the final DEF's sha256 with ``flow/pad_start.sha256``, and
+       the stage compares the DEF that its start database writes. Release
+       1.4's release run is of the commit that the README names.
+     - ``make pad-start-check VARIANT=pad``; the stage's start check
+     - passes
+   * - J2
+     - Rows S1 to S5 of the second set of cases and S1 to S9 of the spare
+       plan review shared their numbers, so "rows S1 to S9" could be read
+       two ways.
+     - minor
+     - The spare plan's rows are SP1 to SP9, every table has a prefix of
+       its own, and the references in the README, the specification and
+       the run records name SP.
+     - a search for row names outside this file
+     - passes
+   * - J3
+     - Idle power rose from 13.6% to 14.1% of full load in release 1.3 and
+       no record said where the 0.031 mW went.
+     - moderate
+     - ``make power-share`` splits each point by category and unit, and
+       ``make power-share-diff`` compares two builds. The 0.031 mW is the
+       root clock tree (49 to 61 buffers, mostly to u_in's synchronizers),
+       against 0.0004 mW of spare leakage (specification, Release 1.3, Idle
+       power).
+     - run record Idle power of release 1.3
+     - passes
+   * - J4
+     - The reach was judged only against complete clusters, and release
+       1.2's change needed legs of up to 345 um.
+     - moderate
+     - With spares in use the spare check judges the reach kind by kind,
+       200 um for untouched kinds and 300 um through the cluster's buf_4
+       for a kind that a change has taken, and the finder gives each leg of
+       release 1.4's change (197 um at most), both in the specification.
+     - ``make spare-check VARIANT=pad``
+     - passes
+   * - J5
+     - No run had ever used a spare flop.
+     - moderate
+     - ``make spare-flop-trial VARIANT=spare`` takes spare_01_k00 into use
+       in metal alone. Sign-off's frozen check then fails only its clock
+       tree item, on the new sink.
+     - run record Spare flop trial
+     - passes

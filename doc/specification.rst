@@ -903,6 +903,21 @@ change that takes a spare flop joins its clock pin to the nearest leaf net
 of the gated clock that its unit uses and its reset to the unit's reset,
 and sign-off then times the one new sink, hold on that leaf included.
 
+A change that needs state can be made in the metal layers alone on this
+layout. ``make spare-flop-trial VARIANT=spare`` joins spare_01_k00 to a
+gated leaf of u_sel's clock (fanout 7 to 8), a reset net of u_sel and its
+cluster's or2, with no cell changed, no router violation and no Metal1
+wire. The new sink arrives at 2.172 ns at the slow corner, inside clk's
+spread, and the clock check's insertion and skew are unchanged (run
+record Spare flop trial). Sign-off's frozen check then fails only its
+clock tree item, on the new sink. The sign-off of such a change must
+freeze ports, pins, pin order, outline, placement and base layers with no
+exception, since an exception applies to every kept item, and leave the
+clock tree out. In its place the change must show the tree's cells and
+places unchanged, only the chosen leaf net rerouted, no joined net over 8
+loads, and the clock check within 2.7 ns of insertion and 0.6 ns of skew
+at every corner.
+
 Spare flops are in no scan chain. They hold nothing to test, and a chain
 through them would be cut by the change that takes one. A flop taken into
 use stays out of the chains unless that change also splices it into the
@@ -1105,9 +1120,12 @@ The stage then:
 
 The change may touch Via1 to Metal5. The spares' pins are on Metal1 and
 are reached through Via1, so Metal1 and every layer below it, TopVia1,
-TopMetal1, TopVia2 and TopMetal2 must stay. ``flow/gds_layers.py``
-compares release 1.3's and release 1.4's GDS layer by layer and fails on
-a difference outside Via1 to Metal5.
+TopMetal1, TopVia2 and TopMetal2 must stay. Each new Via1 lands inside a
+pin's own Metal1, so the merged Metal1 does not change. ``flow/gds_layers.py``
+(``make mask-compare``) compares release 1.3's and release 1.4's GDS
+layer by layer, on the merged shapes of each layer and on the top cell's
+instances, and fails on a difference outside Via1 to Metal5 or on any
+placed cell that differs.
 
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1115,8 +1133,14 @@ Sign-off configuration
 ``signoff/hstx_pad.toml`` includes the locked limits unchanged, keeps the
 die-area goal, and adds a frozen table whose start is release 1.3's final
 DEF, with ports, pins, pin order, outline, base layers and the clock tree
-kept, and Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 listed as
-unchanged layers. Its own goals:
+kept, and TopVia1, TopMetal1, TopVia2 and TopMetal2 listed as unchanged
+layers. Sign-off's frozen check counts a via on both of its layers, so a
+new Via1 on a spare's Metal1 pin counts as a Metal1 change even where the
+merged Metal1 stays as it was. With Metal1 listed, the check failed on the
+9 Via1 that the ECO lands on Metal1 pins, as it did on the 3 of the
+metal-only trial. A metal-only change on this kit always lands Via1 on
+Metal1 pins, so Metal1 is held by the mask comparison instead, which fails
+on any change of the merged Metal1. Its own goals:
 
 ==============  =====  =================================================
 figure          bound  reason

@@ -40,4 +40,4 @@ override INPUT_ANTENNA_DEF = $(BUILD_ROOT)/flow/final/$(DESIGN_TOP).def
 override SIGNOFF_OWN_CHECKS = input-antennas pad-start-check pad-prove pad-prove-trial pad-eco-trial pad-wires pad-wires-trial spare-check \
   spare-check-trial spare-find mask-compare mask-compare-trial pad-equiv
 
-VARIANT_RULES = flow/spare_rules.mk flow/pad_rules.mk
+VARIANT_RULES = flow/spare_rules.mk flow/pad_rules.mk flow/mask_rules.mk

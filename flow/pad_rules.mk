@@ -132,10 +132,11 @@ pad-edge-usage: $(RESULTS_DIR)/12_pad.odb
 	python3 flow/edge_usage.py $(EDGE_GCELLS) --limit $(EDGE_LIMIT)
 
 # MASKS
-# Release 1.4's GDS against release 1.3's, layer by layer: only the layers that the plan allows may differ.
+# Release 1.4's GDS against release 1.3's, layer by layer: only Via1 to Metal5 may differ (flow/mask_rules.mk).
 MASK_BEFORE = $(PAD_START).gds
 MASK_AFTER  = $(FINAL_DIR)/$(DESIGN_TOP).gds
 MASK_REPORT = $(BUILD_DIR)/masks/compare.rpt
+mask-compare mask-compare-trial: $(PAD_START).gds $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 # PICTURE
 # The used spares and the rerouted nets on the final layout.
