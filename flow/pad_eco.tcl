@@ -183,14 +183,6 @@ if {[info exists ::env(PAD_MOVE)] && $::env(PAD_MOVE)} {
   puts "$label: [$inst getName] moved by one site, as a bad input"
 }
 
-# A bad input for the clock judgement: PAD_TOUCH_CLOCK = 1 routes the flag register's clock leaf net
-# again with the change.
-if {[info exists ::env(PAD_TOUCH_CLOCK)] && $::env(PAD_TOUCH_CLOCK)} {
-  set leaf [[[$block findInst {u_in.flags_q[1]$_DFF_PP0_}] findITerm CLK] getNet]
-  dict set touched [$leaf getName] 1
-  puts "$label: clock net [$leaf getName] routed again, as a bad input"
-}
-
 # ROUTE
 set length_before [dict create]
 foreach name [dict keys $touched] {
@@ -261,6 +253,14 @@ for {set round 0} {$antennas > 0 && $round < 2} {incr round} {
   set antennas [check_antennas -report_file $reports/12_antenna.rpt]
 }
 
+# A bad input for the clock judgement: PAD_TOUCH_CLOCK = 1 takes the wire off the flag register's clock
+# leaf net once the change is routed. Routed again with the change, the leaf came back exactly as it was.
+if {[info exists ::env(PAD_TOUCH_CLOCK)] && $::env(PAD_TOUCH_CLOCK)} {
+  set leaf [[[$block findInst {u_in.flags_q[1]$_DFF_PP0_}] findITerm CLK] getNet]
+  odb::dbWire_destroy [$leaf getWire]
+  puts "$label: the wire of clock net [$leaf getName] taken off, as a bad input"
+}
+
 if {![file exists $reports/12_route_drc.rpt]} { error "$label: the router wrote no report of violations" }
 set violations 0
 set handle [open $reports/12_route_drc.rpt]
@@ -299,6 +299,14 @@ close $list
 set untouched [llength [lmap name $rerouted { if {[dict exists $touched $name]} continue; set name }]]
 puts "$label: [llength $changed_cells] cells changed, [llength $rerouted] nets with other wires ($untouched not touched),\
   [llength $moved_clocks] clock nets moved, router violations $violations, antenna violations $antennas"
+
+# A change of the base layers or of a clock wire stops the stage before the layout is timed.
+if {[llength $changed_cells]} {
+  error "$label: [llength $changed_cells] cells were added, removed, moved or resized: [lrange [lsort $changed_cells] 0 9]"
+}
+if {[llength $moved_clocks]} {
+  error "$label: the router moved the wires of [llength $moved_clocks] clock nets: [join $moved_clocks {, }]"
+}
 
 # TIMING AFTER
 set timing_after [time_corners after $::env(RESULTS_DIR)/12_pad_after.spef]
@@ -340,12 +348,6 @@ write_worst_paths $reports/12_pad
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_electrical.rpt
 
 # JUDGEMENT
-if {[llength $changed_cells]} {
-  error "$label: [llength $changed_cells] cells were added, removed, moved or resized: [lrange [lsort $changed_cells] 0 9]"
-}
-if {[llength $moved_clocks]} {
-  error "$label: the router moved the wires of [llength $moved_clocks] clock nets: [join $moved_clocks {, }]"
-}
 if {$violations > 0 || $antennas > 0} { error "$label: the route ends with $violations router and $antennas antenna violations" }
 if {$electrical_after > $electrical_before} { error "$label: slew, load or fanout violations rose from $electrical_before to $electrical_after" }
 if {[llength $rerouted] > $::env(PAD_REROUTE_LIMIT)} {

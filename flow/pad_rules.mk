@@ -99,10 +99,10 @@ pad-eco: $(RESULTS_DIR)/12_pad.odb $(REPORTS_DIR)/12_pad_clocks.rpt
 
 # ECO STAGE TRIALS
 # The stage must fail on a bad input: a spare moved by one site (a change of the base layers), and the
-# flag register's clock leaf net routed again with the change (a moved clock wire). Each runs into a
+# flag register's clock leaf net stripped of its wire once routed (a moved clock wire). Each runs into a
 # scratch folder and passes only if the stage stops with the matching error.
 PAD_TRIAL_DIR = $(BUILD_DIR)/eco-trials
-PAD_TRIALS    = move:cells.were.added clock:clock.nets
+PAD_TRIALS    = move:cells.were.added clock:moved.the.wires.of
 
 pad-eco-trial: $(PAD_START).odb $(PAD_SPARES) $(PAD_PROVED)
 	@status=0; for trial in $(PAD_TRIALS); do \
