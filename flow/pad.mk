@@ -26,8 +26,10 @@ export PAD_START_SHA PAD_REROUTE_LIMIT
 
 # SPARES IN USE
 # The spare check reads the final layout with the spares that the ECO took, and judges a kind that a
-# change has taken from a cluster at the longer reach.
+# change has taken from a cluster at the longer reach. The reach and the share count the cells of release
+# 1.3's synthesis, whose names the layout keeps.
 SPARE_USED       = $(RESULTS_DIR)/12_pad_used.txt
+SPARE_NETLIST    = $(PAD_START_DIR)/synth/$(DESIGN_TOP).v
 SPARE_REACH_USED = 300
 
 # SIGN-OFF AND VIEWS

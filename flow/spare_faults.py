@@ -11,6 +11,7 @@ from spare_def import SPARE, read_def
 def_file, out_dir = sys.argv[1:3]
 check = sys.argv[sys.argv.index("--") + 1:]
 reach = float(check[check.index("--reach") + 1])
+used_file = check[check.index("--used") + 1] if "--used" in check else None
 text = open(def_file).read()
 units, components, nets = read_def(def_file)
 PLACEMENT = r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)"
@@ -102,6 +103,21 @@ def stray(source):
     return replace_once(source, found.group(0), moved)
 
 
+def used_up(source):
+    # Every nor3 spare within 400 um of a logic cell is named as used, so that the cell's nearest free nor3
+    # lies beyond the reach of a taken kind. The DEF stays as it is; the check reads the planted list.
+    spare_nor3 = [(n, c) for n, c in components.items() if SPARE.match(n) and c[0] == "sg13g2_nor3_1" and c[1] is not None]
+    found = re.search(r"- " + re.escape(logic_load) + r" \S+ " + PLACEMENT, source)
+    if not found or not spare_nor3:
+        raise ValueError("no logic cell or no nor3 spare found")
+    x, y = int(found.group(1)), int(found.group(2))
+    near = [n for n, c in spare_nor3 if abs(c[1] - x) + abs(c[2] - y) <= 400 * units]
+    kept = open(used_file).read() if used_file else ""
+    with open(f"{out_dir}/used_up.txt", "w") as handle:
+        handle.write(kept + "".join(f"{name} planted fault\n" for name in near))
+    return source
+
+
 faults = {
     "untied": (untie, "is not held by a tie cell"),
     "loaded": (load, "drives"),
@@ -110,6 +126,7 @@ faults = {
     "overloaded": (overload, "inputs, over"),
     "leaking": (leak, "which is no spare"),
     "beyond reach": (stray, "from the nearest complete cluster"),
+    "used up": (used_up, "from the nearest free sg13g2_nor3_1"),
 }
 failed = 0
 for label, (plant, message) in faults.items():
@@ -120,7 +137,11 @@ for label, (plant, message) in faults.items():
         print(f"spare-check-trial: {label}: MISSED, the fault could not be planted: {error}")
         failed += 1
         continue
-    result = subprocess.run(check[:2] + [path] + check[2:], capture_output=True, text=True)
+    arguments = check[2:]
+    if label == "used up":
+        arguments = [a for i, a in enumerate(arguments) if a != "--used" and (i == 0 or arguments[i - 1] != "--used")]
+        arguments += ["--used", f"{out_dir}/used_up.txt"]
+    result = subprocess.run(check[:2] + [path] + arguments, capture_output=True, text=True)
     caught = result.returncode == 1 and message in result.stdout
     lines = [line for line in result.stdout.splitlines() if message in line]
     print(f"spare-check-trial: {label}: {'caught' if caught else 'MISSED'}: {lines[0] if lines else (result.stdout + result.stderr)[-300:]}")

@@ -18,7 +18,8 @@ SPARE_CHECK_DEF    ?= $(FINAL_DIR)/$(DESIGN_TOP).def
 SPARE_CHECK_REPORT ?= $(BUILD_DIR)/spares/check.rpt
 SPARE_USED         ?=
 SPARE_PLAN         ?= $(RESULTS_DIR)/5_spares/plan.tsv
-spare_check_args = --lef $(SC_LEF) --netlist $(NETLIST) --plan $(SPARE_PLAN) --mix $(SPARE_MIX) \
+SPARE_NETLIST      ?= $(NETLIST)
+spare_check_args = --lef $(SC_LEF) --netlist $(SPARE_NETLIST) --plan $(SPARE_PLAN) --mix $(SPARE_MIX) \
   --hold-tie $(SPARE_HOLD_TIE) --fanout $(SPARE_TIE_FANOUT) --rows $(SPARE_ROWS) --reach $(SPARE_REACH) \
   $(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_REACH_USED),--reach-used $(SPARE_REACH_USED))
 
