@@ -1031,13 +1031,15 @@ takes release 1.3's next value::
 - The decode leaves out ``head_valid``. With the head word not valid no
   event and no clear reaches the flags, so release 1.3's next value is
   already ``flags_q[1]``.
-- The flag gate's enable stays as it is. It still opens for a pad header
-  once the timing is set, and the flag then takes its own value again.
-  The gate opens for one cycle for each pad header, which we take as
-  negligible for power.
+- The flag gate opens where any flag's next value differs from the flag
+  (``flags_en``). Its xnor for flag 1 (``u_in._0789_``) moves from the
+  old next value to the mux output, so the enable is the new RTL's
+  exactly and the gate stays shut on a pad.
 - Three spares: a nand3 (head bits 64, 62, 61), a nor3 (the nand3, head
   bits 63 and 60) and a mux2 ahead of the flag's D pin, whose old net
-  becomes the mux's A0 input. No layout cell is left driving nothing.
+  becomes the mux's A0 input. Two pins move: the flag's D pin and the
+  xnor's B pin, both to the mux output. No layout cell is left driving
+  nothing.
 - Bit 62 is read from its buffered copy (``rebuffer2516``), whose loads
   stand beside the parser, and the other bits from the head register's
   own nets, whose loads stand there too.
@@ -1046,9 +1048,11 @@ The patch is ``eco/pad/spares.txt``. ``flow/eco_prove.py`` applies it to
 release 1.3's routed netlist and proves every endpoint against the new
 synthesis with the combinational checker (``make pad-prove``). An
 endpoint that differs is proved again as the next state of each register
-behind it (D where its clock gate opens, Q where it stays shut). The
-result is 31,950 of 31,951 endpoints equal, the flag gate's enable
-different, and the next state of the four flag registers equal.
+behind it (D where its clock gate opens, Q where it stays shut). With the
+xnor moved, all 31,951 endpoints are equal. A first form of the patch
+left the xnor on the old next value: the prover then found the flag
+gate's enable different and the four flags' next states equal, but the
+equivalence checker found no answer within its 300 s budget.
 ``make pad-prove-trial`` plants a wrong wire (bit 59 for bit 60) and
 passes only if the proof fails.
 
@@ -1073,9 +1077,9 @@ mux2_1      spare_18_k17  197       old D net (175), flag Q net (171),
 
 Every leg is within the 200 um reach. The mux sits on the flag's D path
 with two legs, from the old D net's driver (a nand3_1) and to the D pin,
-so that path gains about 0.9 ns at the slow corner. The stage reports the
-slack of every path through the three spares at each corner, and sign-off
-times them whole.
+and its output also feeds the flag gate's enable through the moved xnor.
+The stage reports the slack of every path through the three spares at
+each corner, and sign-off times them whole.
 
 Reach with spares in use (review row SP4 of the spare plan) is judged in
 two ways:

@@ -1,6 +1,6 @@
 # The malformed flag holds its value in any cycle whose head word carries a pad header (bit 64 and type
-# 0110), and is computed as in release 1.3 otherwise. The flag gate's enable stays as it is: where it
-# now opens for a pad, the flag takes its own value again.
+# 0110), and is computed as in release 1.3 otherwise. The flag gate opens where any flag's next value
+# differs from the flag, so the xnor that compares flag 1 moves to the new next value as well.
 cell pad_type_high sg13g2_nand3_1
 pin pad_type_high A u_in.u_fifo.head_q[64]$_DFF_PP0_/Q
 pin pad_type_high B rebuffer2516/X
@@ -20,3 +20,4 @@ pin pad_hold S net:pad_header
 pin pad_hold X net:pad_malformed_next
 
 move u_in.flags_q[1]$_DFF_PP0_/D net:pad_malformed_next
+move u_in._0789_/B net:pad_malformed_next
