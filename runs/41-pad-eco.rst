@@ -10,6 +10,16 @@ from its start database carries a first line naming the tool, which release
 and the second call passed. Later calls after edits of the flow gave the
 same final DEF, sha256 4e27747c..., at 8, 4 and 2 threads.
 
+The equivalence checker then found no answer for that layout within its
+300 s budget: the flag gate's enable differed from the new RTL's, and the
+checker did not relate the two. Its diagnosis named the xnor that compares
+flag 1's next value with the flag (``u_in._0789_``) as a pin whose move
+would mend all. The patch now moves that pin to the mux output too
+(commit c6824a7), so every endpoint equals the new synthesis. The stage
+then gave final DEF d803eb09... with the same 16 nets rerouted, and the
+checker proved it equal to the patched RTL in 9 s. The figures below are of
+that second form, the first form's where marked.
+
 Logic and spares
 ----------------
 
@@ -20,13 +30,11 @@ that is not used. ``make pad-prove`` proves the three-spare patch of
 
 .. code-block:: text
 
-   endpoints 31951, 31950 proved equal
-   differs u_in.u_cg_flags.u_cell/GATE
-   next state u_in.flags_q[0]$_DFF_PP0_: proved
-   next state u_in.flags_q[1]$_DFF_PP0_: proved
-   next state u_in.flags_q[2]$_DFF_PP0_: proved
-   next state u_in.flags_q[3]$_DFF_PP0_: proved
+   endpoints 31951, 31951 proved equal
    eco-prove: PASS
+
+The first form gave "31950 proved equal", the flag gate's enable different
+and the four flag registers' next states proved.
 
 With bit 59 read for bit 60 (``make pad-prove-trial``) the flag's D pin and
 its next state are not proved, and the proof fails. The finder took the
@@ -49,8 +57,8 @@ The stage
    pad-eco: global route overflow at 0 gcells
    pad-eco: 0 cells changed, 16 nets with other wires (0 not touched), 0 clock nets moved, router violations 0, antenna violations 0
    pad-eco: slew, load and fanout violations 0 before, 0 after
-   pad-eco: through spare_18_k17/X max slow slack 4.266
-   pad-eco: through spare_18_k17/X min fast slack 0.407
+   pad-eco: through spare_18_k17/X max slow slack 1.342
+   pad-eco: through spare_18_k17/X min fast slack 0.417
    pad-eco: PASS
 
 ==========  =========================  ========================
@@ -67,24 +75,25 @@ fast_shift  +26.835 / +26.835          +0.060 / +0.060
 These are the stage's own figures, from the router's extraction; sign-off
 extracts and times the layout again. The paths through the nand3 and nor3
 have 5.850 ns of setup slack at the slow corner and 0.548 ns of hold at the
-fast one, the mux's 4.266 and 0.407 ns. The 16 touched nets are the only
-ones whose wires differ. The head-bit nets grew by 88 to 120 um each
-(net2516 from 1,124 to 1,233 um), the flag's old D net from 15 to 190 um and
-its Q net from 114 to 286 um, and the six hold nets of cluster 18 shrank or
-stayed.
+fast one. The mux's output now also reaches the flag gate's enable, so its
+paths keep 1.342 ns (4.266 ns in the first form) and 0.417 ns. The 16
+touched nets are the only ones whose wires differ. The head-bit nets grew
+by 88 to 126 um each (net2516 from 1,124 to 1,236 um), the flag's old D net
+from 15 to 187 um and its Q net from 114 to 284 um, and the six hold nets
+of cluster 18 shrank or stayed.
 
 Frozen layers and masks
 -----------------------
 
 With Metal1 in the frozen layers, sign-off's frozen check failed on the new
-Via1s, as it had on the metal-only trial of release 1.3 (3 there):
+Via1s of the first form, as it had on the metal-only trial of release 1.3 (3 there):
 
 .. code-block:: text
 
    FAIL  frozen       10 of 11 items passed, 50 s
            fail layer/Metal1: 9 changes: _0819_ (Via1_YY new at 199.2 924.42), _0822_ (Via1_YY new at 390.24 958.02), ...
 
-The mask comparison of release 1.3's and release 1.4's GDS (``make
+The mask comparison of release 1.3's GDS and the first form's (``make
 mask-compare VARIANT=pad``, 244 s) finds eight layers changed, Metal1 and
 everything below it unchanged, and no cell moved:
 
@@ -125,7 +134,9 @@ Trials and checks on the result
   fails on Activ, GatPoly, Cont, Metal1, Metal1.pin and pSD with the cell
   named.
 - The scan shift (8 of 8 chains) and the four-state reset run pass on the
-  ECO's netlist.
+  first form's netlist.
+- ``make pad-equiv``: the checker proves the second form's final netlist,
+  spares included, equal to the patched RTL (exit 0, 9 s).
 
 Not run here: the whole sign-off, the power points, the views and the
 patched bench with its pad run. They belong to the release run.
