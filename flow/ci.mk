@@ -21,6 +21,8 @@ ci-bench-pad:
 ci:
 	$(MAKE) model-test
 	$(MAKE) vectors-check
+	$(MAKE) model-test-patched VARIANT=pad
+	$(MAKE) vectors-check-patched VARIANT=pad
 	$(MAKE) -j 2 ci-benches
 	$(MAKE) bench
 	$(MAKE) bench-rules-check
