@@ -1,6 +1,6 @@
 # PAD ECO RULES
 .PHONY: pad-base pad-source pad-start-check pad-derive pad-prove pad-prove-trial pad-eco pad-eco-trial pad-equiv
-.PHONY: pad-edge-usage pad-picture pad-signoff pad-wires pad-wires-trial
+.PHONY: pad-edge-usage pad-picture pad-signoff pad-wires pad-wires-trial pad-bench-trial
 
 # START
 # Release 1.3's layout is built, or found up to date, by the spare build of the same checkout.
@@ -189,3 +189,18 @@ pad-wires-trial: $(FINAL_DIR)/$(DESIGN_TOP).def
 	  if [ $$status -ne 1 ] || ! grep -q '^def-wires: clock nets differ' $(BUILD_DIR)/eco/wires-trial/wires.rpt; then \
 	    echo "pad-wires-trial: the comparison did not fail on the moved clock wire"; exit 1; fi; \
 	  echo "pad-wires-trial: the comparison failed as it must"
+
+# BENCH TRIAL
+# The pad run must fail on release 1.3's RTL, where a type 6 packet sets the malformed flag once the
+# timing is set.
+PAD_BENCH_TRIAL_DIR = $(BUILD_DIR)/bench-trial
+pad-bench-trial:
+	@$(MAKE) --no-print-directory VARIANT=spare spare-source
+	@mkdir -p $(PAD_BENCH_TRIAL_DIR)
+	@$(MAKE) --no-print-directory bench TB_DESIGN=build/spare/src/design.json TB_DIR=$(PAD_BENCH_TRIAL_DIR) TB_RUNS=pad \
+	  > $(PAD_BENCH_TRIAL_DIR)/bench.log 2>&1; status=$$?; \
+	  grep -m 2 'unexpected flag' $(PAD_BENCH_TRIAL_DIR)/bench.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'unexpected flag' $(PAD_BENCH_TRIAL_DIR)/bench.log; then \
+	    tail -5 $(PAD_BENCH_TRIAL_DIR)/bench.log; echo "pad-bench-trial: the pad run did not fail on release 1.3's RTL"; exit 1; fi; \
+	  echo "pad-bench-trial: the pad run failed on release 1.3's RTL as it must"
+override SIGNOFF_OWN_CHECKS += pad-bench-trial
