@@ -8,7 +8,7 @@ specification. Each row gives the failing case, its severity, the fix (or
 the reason for none) and the run or test that covers it. The status column
 says whether that run exists and passes at the commit named in the README.
 The rows of each table carry a prefix of their own (R, S, L, C, K, D, E,
-G, F, H, SP, P, J), which the other documents use to name them.
+G, F, H, SP, P, B, J), which the other documents use to name them.
 
 First review
 ------------
@@ -1146,6 +1146,68 @@ were to be fixed before that run.
      - none
      - sign-off frozen and goals
      - passes
+
+Release 1.4 bench
+-----------------
+
+Findings from writing release 1.4's bench, unit bench and model patches
+from the interface note. The scratch mutants behind them are listed in the
+testbench notes (Release 1.4 bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - B1
+     - A thirteenth sign-off run (``+test=pad``) fails sign-off's design
+       check, which takes at most twelve.
+     - moderate
+     - Sign-off runs the pad cases behind reset_both in the same simulation
+       (``+test=reset_both +then=pad``), and ``make bench`` runs ``pad``
+       on its own too.
+     - ``make signoff-bench VARIANT=pad``; ``make bench VARIANT=pad``
+     - passes
+   * - B2
+     - Release 1.3's RTL sets the malformed flag on a type 6 packet once the
+       timing is set.
+     - serious
+     - ``eco/pad/rtl.patch``. ``make pad-bench-trial`` runs the pad run on
+       release 1.3's RTL and passes only if it fails (fab_err 0010 at the
+       first pad sent with the timing set); the unit bench fails there
+       with 11 errors.
+     - ``make pad-bench-trial VARIANT=pad``
+     - passes
+   * - B3
+     - A pad header held for one cycle at the head cannot be seen at the
+       ports when pads come one at a time.
+     - moderate
+     - The pad run sends 96 header-only pads in a row and measures
+       ``fab_ready``, and the unit bench's head monitor fails any pad word
+       left waiting.
+     - pad run; ``make unit-in-patched VARIANT=pad``
+     - passes
+   * - B4
+     - ``make model-test`` reads the checkout's model, never the patched
+       copy.
+     - minor
+     - ``make model-test-patched`` and ``vectors-check-patched`` run the
+       copy's tests (82) and vectors, in CI.
+     - ``make model-test-patched VARIANT=pad``
+     - passes
+   * - B5
+     - The bit-exact sample check with pads between bursts was never seen
+       to fail on a pad mutant: the one mutant that disturbed the build was
+       caught first by the dropped flag.
+     - minor
+     - none yet
+     - pad run
+     - open
 
 Findings from reading release 1.3
 ---------------------------------
