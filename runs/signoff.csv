@@ -62,6 +62,27 @@ hstx-flag,setup_slack_ns,0.726967
 hstx-flag,synth_cells,33261
 hstx-flag,timed_endpoints,58631
 hstx-flag,wire_length_um,3.44736e+06
+hstx-pad,bench_build_cycles,28889
+hstx-pad,bench_lanes,6
+hstx-pad,bench_latency_max_cycles,6
+hstx-pad,bench_latency_min_cycles,6
+hstx-pad,bench_power_from_ns,1.33378e+06
+hstx-pad,bench_power_to_ns,3.33365e+06
+hstx-pad,build_efficiency,1.00309
+hstx-pad,cell_area_um2,1.00032e+06
+hstx-pad,core_area_um2,3.7228e+06
+hstx-pad,die_area_um2,3.8143e+06
+hstx-pad,excepted_endpoints,182
+hstx-pad,exceptions,12
+hstx-pad,hold_slack_ns,0.06769
+hstx-pad,latency_spread_cycles,0
+hstx-pad,max_delays_ns,9.3
+hstx-pad,period_ns,9.3
+hstx-pad,power_mw,7.55424
+hstx-pad,setup_slack_ns,0.760651
+hstx-pad,synth_cells,33396
+hstx-pad,timed_endpoints,58631
+hstx-pad,wire_length_um,3.46875e+06
 hstx-spare,bench_build_cycles,28889
 hstx-spare,bench_lanes,6
 hstx-spare,bench_latency_max_cycles,6
