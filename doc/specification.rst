@@ -1131,6 +1131,17 @@ layer by layer, on the merged shapes of each layer and on the top cell's
 instances, and fails on a difference outside Via1 to Metal5 or on any
 placed cell that differs.
 
+Power
+~~~~~
+
+The patch adds three gates to the flag logic and no flop, and the flag
+gate opens no more often than in release 1.3. ``make power-share-diff
+VARIANT=pad`` against run 40's power runs puts release 1.4 within 0.0002
+mW of release 1.3 at every operating point (full load 6.519 mW, idle 14.1%,
+one carrier 25.6%; run record of run 42). The workload runs send no pad,
+so the spares' own switching at a padded fabric rate is not in those
+figures.
+
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
