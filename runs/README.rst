@@ -103,6 +103,7 @@ Later runs count them in the global route stage.
        release 1.2 (SIGNOFF                                   (func, fast)                          74%            and eco/
        PASS, release bars)
 =====  ======================  ==========  ========  =======  =================  ==========  =====  =============  ===
+
 The RTL commit names the text that was synthesized. The flow changes that
 each record describes were not always committed when the run was made. For
 runs 01 to 03, which stop at placement, DRC counts the legality findings of
@@ -180,6 +181,12 @@ Records:
   run 40's layout, with the new sink's arrival, hold and setup into and out
   of it, the clock check and sign-off's frozen check, and a moved flop as
   the bad input.
+- Mask comparison, release 1.3's GDS against itself, against its
+  metal-only trial and against a copy with one cell moved.
+- Run 41: release 1.4's ECO on run 40's layout, with the patch's two forms,
+  the stage's trials and the masks. Run 42 is its record run, and run 43
+  the release run. ``pad-eco.png`` shows the used spares and the rerouted
+  nets of run 42's layout (``make pad-picture VARIANT=pad``).
 
 ``compact-routed.png`` (cells by unit) and ``compact-congestion.png`` (the
 viewer's routing heat map) are of run 28's final layout.
