@@ -1107,15 +1107,15 @@ database as make rebuilds it. Make first compares the final DEF's sha256
 with release 1.3's (``flow/pad_start.sha256``) and stops on a mismatch.
 The stage then:
 
+- checks first that the database it reads writes release 1.3's DEF,
+  byte for byte;
 - clears dont_touch on the three spares and the nets it changes, cuts
   their inputs from the hold ties and joins them, and moves the flag's D
-  pin to the mux output;
+  pin and the xnor's B pin to the mux output;
 - routes every net that gained or lost a pin again, incrementally, with
   the clock nets routed first so that the new wires give way to them;
 - mends an antenna fault of a rerouted net with the free spare diode
   nearest the pin that breaks the ratio, of any cluster;
-- checks first that the database it reads writes release 1.3's DEF,
-  byte for byte;
 - fails if a cell is added, removed, moved or resized, if any clock net's
   wire differs, if more nets are rerouted than the goal below allows, if
   the router or the antenna check leaves a violation, if slew, load or
