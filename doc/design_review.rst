@@ -1048,7 +1048,7 @@ were to be fixed before that run.
        15. A second planted fault leaves the pad in the unknown-type term,
        which only the pad run catches.
      - ``make bench VARIANT=pad``; sign-off's faults group
-     - see README
+     - passes
    * - P2
      - The plan said Metal1 stays, but every new connection lands a Via1
        on a spare's Metal1 pin. Sign-off's frozen check counts each such
@@ -1060,7 +1060,7 @@ were to be fixed before that run.
        difference. Sign-off's frozen layers are TopVia1 to TopMetal2, and
        the specification says why Metal1 is held by the mask comparison.
      - ``make mask-compare VARIANT=pad``
-     - see README
+     - passes
    * - P3
      - The mask comparison that the plan named did not exist, and the
        masks to make again were not listed.
@@ -1069,7 +1069,7 @@ were to be fixed before that run.
        top cell's instances, and ``make mask-compare-trial`` fails it with
        a cell moved by a site. The integration notes list the masks.
      - ``make mask-compare-trial VARIANT=pad``
-     - see README
+     - passes
    * - P4
      - The finder left out the mux's legs on the flag's D path, from the
        old D net's driver and back to the D pin, about 190 um each.
@@ -1116,9 +1116,11 @@ were to be fixed before that run.
      - none
      - The final netlist, spares included, is proved against the patched
        RTL by the equivalence checker, and by sign-off's equiv and rtl
-       checks.
+       checks. The first form of the patch, which left the flag gate's
+       enable as it was, got no answer from the checker in 300 s; the xnor
+       of flag 1 now moves too, so every endpoint equals the new synthesis.
      - ``make pad-equiv VARIANT=pad``; sign-off equiv, rtl
-     - see README
+     - passes
    * - P9
      - The plan did not say that the patch is written by hand rather than
        derived, nor that the derived 18-cell patch is unused.
@@ -1132,7 +1134,7 @@ were to be fixed before that run.
      - moderate
      - The integration notes give release 1.4's changes for the chip.
      - integration notes, Release 1.4
-     - see README
+     - passes
    * - P11
      - The start check read the DEF while the stage reads the database.
      - moderate
