@@ -69,6 +69,10 @@ FABRIC_FENCE_SHAPE  = west
 FENCE_EDGE_DENSITY  = 0
 FENCE_EDGE_DEPTH    = 40
 FENCE_EDGE_INSIDE   = 0
+# Global placement density of a strip along the staging memory's east edge (0 leaves it to
+# PLACE_DENSITY), and the strip's width (um).
+STAGING_EAST_DENSITY = 0
+STAGING_EAST_WIDTH   = 15
 ROW_MIN_WIDTH       = 14
 PIN_LAYERS_HORIZONTAL = Metal3
 PIN_LAYERS_VERTICAL   = Metal2

@@ -46,6 +46,19 @@ foreach box $edge_boxes {
 }
 puts "fence side blockages: [llength $edge_boxes]"
 
+# STAGING MEMORY'S EAST END
+# Where STAGING_EAST_DENSITY is above 0, a strip STAGING_EAST_WIDTH um wide along the staging memory's
+# east edge, from the foot of its read registers to its top, is held to that density. The memory's
+# pin nets along its read registers meet there the wires that pass the memory's east end from south
+# to north, and the cells beside that end take the tracks that both need.
+if {$::env(STAGING_EAST_DENSITY) > 0} {
+  set box [[wrapper_macro $::env(STAGING)] getBBox]
+  set east_box [list [um [$box xMax]] [expr {[um [$box yMin]] - $::env(MACRO_HALO) - $::env(DOUT_DEPTH)}] \
+                     [expr {[um [$box xMax]] + $::env(STAGING_EAST_WIDTH)}] [um [$box yMax]]]
+  lappend fabric_blockages [create_blockage -region $east_box -max_density [expr {round(100 * $::env(STAGING_EAST_DENSITY))}]]
+  puts [format "staging east strip: %.2f %.2f %.2f %.2f" {*}$east_box]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -virtual_cts -density $::env(PLACE_DENSITY)
 foreach blockage $fabric_blockages { odb::dbBlockage_destroy $blockage }

@@ -76,6 +76,7 @@ SPARE_TRIAL_DIR  = $(BUILD_DIR)/spare-trial
 SPARE_TRIAL_LOAD = u_in.flags_q\[0\]$$_DFF_PP0_
 SPARE_TRIAL_PIN  = D
 SPARE_TRIAL_MOVE = 0
+SPARE_TRIAL_CONFIG ?= signoff/hstx_spare_trial.toml
 
 .PHONY: spare-eco-trial
 spare-eco-trial: $(FINAL_DIR)/$(DESIGN_TOP).def
@@ -86,7 +87,7 @@ spare-eco-trial: $(FINAL_DIR)/$(DESIGN_TOP).def
 	  $(PNR_RUN) -log $(SPARE_TRIAL_DIR)/trial.log flow/spare_eco_trial.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(SPARE_TRIAL_DIR)/trial.log; exit 1; }
 	@grep '^spare-eco-trial' $(SPARE_TRIAL_DIR)/trial.log
-	signoff run signoff/hstx_spare_trial.toml --only frozen -j $(THREADS) --out $(SPARE_TRIAL_DIR)/signoff \
+	signoff run $(SPARE_TRIAL_CONFIG) --only frozen -j $(THREADS) --out $(SPARE_TRIAL_DIR)/signoff \
 	  > $(SPARE_TRIAL_DIR)/signoff.log 2>&1; grep -E '^(PASS|FAIL|SIGNOFF)|fail ' $(SPARE_TRIAL_DIR)/signoff.log; \
 	  grep -q '^PASS  frozen' $(SPARE_TRIAL_DIR)/signoff.log
 
