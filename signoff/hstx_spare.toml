@@ -67,7 +67,7 @@ reason = "sticky error flags, the FIFO's Gray-coded pointers and the reset hands
 scheme = "qualified"
 from = ["u_in.u_fifo.g_entry[*].entry_q"]
 to = ["u_in.u_fifo.head_q"]
-reason = "a FIFO entry is read into the head register only after the synchronized write pointer has passed it"
+reason = "a FIFO entry is read into the head register only after the synchronized write pointer has passed it, except that fab_rst_n clears the entries while the clk side may read on for two to three cycles, a fault of releases 1.0 to 1.4 that release 1.5 repairs"
 
 # SCAN
 [[inserted]]
