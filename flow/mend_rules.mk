@@ -10,6 +10,6 @@ mend-source:
 SPARE_TRIAL_CONFIG = signoff/hstx_mend_trial.toml
 
 # The new bench runs must fail on release 1.4's RTL.
--include flow/mend_bench.mk
+include flow/mend_bench.mk
 
 override SIGNOFF_OWN_CHECKS += unit-in-patched mend-bench-trial

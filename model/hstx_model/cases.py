@@ -174,6 +174,51 @@ def _mixed():
                  "block (0, 0) of frame 1 subframe 0 ends its parity 1 stream inside a packed word"))
 
 
+def _single():
+    carrier = Carrier(0, 37, gains("single/0"))
+    tti = Tti(0, 0, (carrier,), (raw_user(0, 0, 0, 3, True, 3005, 3008, 3012, s=0, r=1, b=1),))
+    return Case("single", "one 64QAM block on three codes of carrier 0, whose build is timed at full fabric rate",
+                (tti,), tti.first_chip + std.TTI_CHIPS,
+                ("142 stream words, every stream sent up to its last word",))
+
+
+def _fourblocks():
+    carrier = Carrier(0, 1001, gains("fourblocks/0"))
+    users = (raw_user(0, 0, 0, 4, True, 17137, 17142, 17143, s=1, r=0, b=0),
+             raw_user(0, 1, 4, 2, True, 2438, 2432, 2436, s=0, r=0, b=0),
+             raw_user(0, 2, 6, 6, True, 5126, 5126, 2415, s=0, r=0, b=0),
+             raw_user(0, 3, 12, 3, True, 8521, 8518, 8521, s=0, r=0, b=0))
+    tti = Tti(0, 0, (carrier,), users)
+    return Case("fourblocks", "four 64QAM blocks filling carrier 0, sent at full fabric rate in build order",
+                (tti,), tti.first_chip + std.TTI_CHIPS,
+                ("block 0 sends systematic words only and block 3 parity only",
+                 "block 2 is repeated, its parity 2 stream from 2,415 bits to 5,760"))
+
+
+def _threeblocks():
+    users = (tb_user(0, 0, 0, 5, False, 3000),
+             tb_user(0, 1, 5, 5, True, 6000, s=1, r=1, b=2),
+             tb_user(0, 2, 10, 5, False, 2500, s=0, r=1, b=1))
+    ttis = (Tti(0, 0, (Carrier(0, 2222, gains("threeblocks/0")),), users),
+            Tti(0, 1, (Carrier(0, 2222, gains("threeblocks/b/0")),), users))
+    return Case("threeblocks", "three blocks on carrier 0, two TTIs, for a later block's burst sent among block 0's",
+                ttis, ttis[-1].first_chip + std.TTI_CHIPS)
+
+
+def _fourcarriers():
+    codes = (11, 1500, 3333, 8000)
+    ttis = []
+    for subframe, tag in ((0, "fourcarriers"), (1, "fourcarriers/b")):
+        carriers = tuple(Carrier(c, codes[c], gains(f"{tag}/{c}")) for c in range(4))
+        users = tuple(user for c in range(4) for user in (
+            tb_user(c, 0, 0, 5, c % 2 == 1, 1200 + 300 * c),
+            tb_user(c, 1, 5, 5, c % 2 == 0, 900 + 200 * c, s=c % 2, r=1, b=c),
+            tb_user(c, 2, 10, 5, False, 700 + 100 * c, s=0, r=c % 2, b=(c + 1) % 4)))
+        ttis.append(Tti(0, subframe, carriers, users))
+    return Case("fourcarriers", "four carriers of three blocks on every slot, two TTIs, for fabric resets "
+                "inside each descriptor", tuple(ttis), ttis[-1].first_chip + std.TTI_CHIPS)
+
+
 BUILDERS = {
     "workload": _workload,
     "peak": _peak,
@@ -183,6 +228,10 @@ BUILDERS = {
     "ratematch": _ratematch,
     "small": _small,
     "latest": _latest,
+    "single": _single,
+    "fourblocks": _fourblocks,
+    "threeblocks": _threeblocks,
+    "fourcarriers": _fourcarriers,
 }
 
 

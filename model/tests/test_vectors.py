@@ -5,7 +5,8 @@ import unittest
 
 from hstx_model import standard as std
 from hstx_model.cases import all_cases, case
-from hstx_model.engine import check_tti
+from hstx_model.engine import build_tti, check_tti
+from hstx_model.fabric import bursts
 from hstx_model.vectors import GENERATED, write_case
 
 SCRATCH = os.environ.get("HSTX_MODEL_SCRATCH")
@@ -49,7 +50,8 @@ class Cases(unittest.TestCase):
     def test_cases_are_legal(self):
         names = [c.name for c in all_cases()]
         self.assertEqual(names, ["workload", "peak", "idle", "onecarrier", "mixed", "ratematch",
-                                 "small", "latest"])
+                                 "small", "latest", "single", "fourblocks", "threeblocks",
+                                 "fourcarriers"])
         for item in all_cases():
             for tti in item.ttis:
                 check_tti(tti)
@@ -96,6 +98,37 @@ class Cases(unittest.TestCase):
         self.assertEqual(len(tti.users), 16)
         self.assertTrue(all((u.nsys, u.np1, u.np2, u.count, u.mod64) == (43200, 43200, 43200, 1, False)
                             for u in tti.users))
+
+    def test_single(self):
+        tti = case("single").ttis[0]
+        (user,) = tti.users
+        self.assertEqual((user.carrier, user.count, user.mod64, user.ndata), (0, 3, True, 8640))
+        self.assertEqual((user.nsys, user.np1, user.np2, user.s, user.r, user.b), (3005, 3008, 3012, 0, 1, 1))
+        (block,) = build_tti("single", tti)
+        self.assertEqual(sum(burst.count for burst in bursts(block)), 142)
+
+    def test_fourblocks(self):
+        tti = case("fourblocks").ttis[0]
+        self.assertEqual({u.carrier for u in tti.users}, {0})
+        self.assertTrue(all(u.mod64 for u in tti.users))
+        self.assertEqual([(u.count, u.s, u.nsys, u.np1, u.np2) for u in tti.build_order()],
+                         [(4, 1, 17137, 17142, 17143), (2, 0, 2438, 2432, 2436),
+                          (6, 0, 5126, 5126, 2415), (3, 0, 8521, 8518, 8521)])
+        self.assertEqual(sum(u.count for u in tti.users), 15)
+
+    def test_threeblocks(self):
+        for tti in case("threeblocks").ttis:
+            self.assertEqual([(u.carrier, u.user) for u in tti.build_order()], [(0, 0), (0, 1), (0, 2)])
+            for block in build_tti("threeblocks", tti):
+                self.assertGreater(len(bursts(block)), 2)
+
+    def test_fourcarriers(self):
+        for tti in case("fourcarriers").ttis:
+            self.assertEqual(len(tti.carriers), 4)
+            for carrier in range(4):
+                users = [u for u in tti.users if u.carrier == carrier]
+                self.assertEqual(len(users), 3)
+                self.assertEqual(sorted(s for u in users for s in u.slots), list(range(15)))
 
 
 if __name__ == "__main__":
