@@ -8,7 +8,7 @@ specification. Each row gives the failing case, its severity, the fix (or
 the reason for none) and the run or test that covers it. The status column
 says whether that run exists and passes at the commit named in the README.
 The rows of each table carry a prefix of their own (R, S, L, C, K, D, E,
-G, F, H, SP, P, B, J), which the other documents use to name them.
+G, F, H, SP, P, B, J, M), which the other documents use to name them.
 
 First review
 ------------
@@ -1274,4 +1274,125 @@ Findings from reading release 1.3
        in metal alone. Sign-off's frozen check then fails only its clock
        tree item, on the new sink.
      - run record Spare flop trial
+     - passes
+
+Findings from reading release 1.4
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M1
+     - A stream whose last selected bits end past a word boundary leaves
+       its remainder pending for a flush, and the windows of its last word
+       that come after its last selected bit each cleared the pending flag
+       unless the flush came in the same cycle. At the full fabric rate one
+       64QAM block (Nsys 3,005, Np1 3,008, Np2 3,012) never closed its
+       build, and in a four-block TTI the lost remainder shifted the next
+       block's stream, so its codes carried wrong symbols with no flag.
+     - serious
+     - Release 1.5: a take keeps the pending flag of its stream
+       (``eco/mend/rtl.patch``), in all three streams of the packer.
+     - bench runs of the single block and of the four blocks at full rate;
+       planted fault ``mend_pending_lost``
+     - passes
+   * - M2
+     - ``fab_rst_n`` cleared the FIFO's entries and write pointer at its
+       assertion while the clk side read on for two to three cycles, so a
+       carrier descriptor whose last words were not yet read went on air
+       with zero gains, and its copy sent again was refused as malformed.
+       The one-step clear of the Gray-coded pointer is the same fault.
+     - serious
+     - Release 1.5: the entries and the write pointer have no reset. The
+       fabric side flushes the pointer once the clk side's acknowledge
+       shows its read side held, and drops its request a cycle later, so
+       the pointer has settled before the clk side can release.
+     - bench run of ``fab_rst_n`` 8 to 18 ns after a descriptor's last
+       word, then the copy sent again; the u_in unit bench; planted fault
+       ``mend_entries_cleared``
+     - passes
+   * - M3
+     - The sign-off configurations called the crossing from the entries to
+       the head register qualified because an entry is read only after the
+       synchronized pointer has passed it, which ``fab_rst_n`` broke.
+     - moderate
+     - Release 1.5's configuration states the reason that now holds.
+       Those of releases 1.0 to 1.4, whose RTL keeps the fault, state the
+       exception.
+     - sign-off's crossings group in release 1.5's runs
+     - passes
+   * - M4
+     - The first burst of any later described block waited at the head
+       whatever the state of the current block, so a burst of block 1 sent
+       inside block 0's bursts stopped the FIFO, and all three blocks went
+       on air with their codes off.
+     - minor
+     - Release 1.5: only a burst of the next block waits, while no block
+       is selected yet or the current one is complete at the input, and
+       while words already taken are still in selection. Any other is
+       dropped with the dropped flag.
+     - bench run of three blocks with a later block's burst inserted;
+       planted fault ``mend_later_block_held``
+     - passes
+   * - M5
+     - ``rst_n`` clears the read pointer at its assertion while the fabric
+       side still reads it for its full flag.
+     - none
+     - No change. Until the fabric side sees the request two to three
+       ``fab_clk`` edges later, a wrong full flag can only admit or refuse
+       words that the same reset drops with the FIFO (interface note,
+       Fabric stream), and the fabric side flushes its pointer before the
+       clk side reads again.
+     - bench runs reset_clk and reset_both
+     - passes
+   * - M6
+     - The interface note accepted parity streams up to 43,200 whatever
+       Nsys is and the specification called a 65,000-cycle mix the slowest
+       legal one, but sixteen s = 1 blocks with Nsys = Ndata - 64 and
+       Np1 = Np2 = 43,200 are still building at the switch point.
+     - moderate
+     - The interface note bounds the build by its switch point for blocks
+       whose parity streams are at most Nsys long, as TS 25.212's coding
+       gives them, and the specification's slowest legal mix is the slowest
+       under that bound.
+     - interface note, Descriptors and commit; specification, Lane count
+     - passes
+   * - M7
+     - The interface note dropped every burst that was not taken with the
+       dropped flag, while the design skips a burst of stream 3 with the
+       malformed flag.
+     - minor
+     - The malformed table lists the burst of stream 3, and the dropped
+       rule names streams 0 to 2.
+     - interface note, Descriptors and commit and Bursts and the build
+     - passes
+   * - M8
+     - Ten points that a verifier had to guess: the sampling edge of
+       ``tm_tti`` and a strobe fault's event cycle, a clear of the wrong
+       length before the timing is set, the 64QAM levels and bit orders,
+       ``fab_ready`` as ``rst_n`` falls, bursts of length 0, the order of
+       descriptors, the latency of a packet's event, a descriptor cut by
+       ``fab_rst_n``, the fabric clock's rate, and the scope of the
+       build-time goal.
+     - minor
+     - Each is stated once: in the interface note (Timing frame, Samples,
+       Fabric stream, Packets, Descriptors and commit, Flag timing and
+       Resets), the integration notes (Resets) and the README's target
+       table.
+     - the sections named
+     - passes
+   * - M9
+     - CI ran the sign-off bench and mutants but no coverage, which the
+       requirements ask for from the RTL freeze on.
+     - moderate
+     - ``make ci`` runs the coverage group with the bench and mutants, on
+       the release and on release 1.5's patched copy.
+     - ``make ci``
      - passes

@@ -66,15 +66,18 @@ Timing frame
 - HS-PDSCH subframe m (m = 0 to 4) starts at frame chip 5,120 + 7,680m
   (TS 25.211, HS-SCCH and HS-PDSCH timing). Subframe 4 runs 5,120 chips into
   the next radio frame. ``tm_tti`` is high for one cycle at the tick of
-  carrier 0 of the first chip of every subframe.
+  carrier 0 of the first chip of every subframe, so it is sampled high at
+  edge T0 + 28 (5,120 + 7,680m) for subframe m, as ``tm_frame`` is at T0.
 - The engine counts frame chips and subframes from the first ``tm_frame``
   after ``rst_n``. Until then it has no timing: ``smp_valid`` stays low and
-  packets other than flag clears are dropped without a flag.
+  packets other than flag clears are dropped without a flag. A clear of the
+  wrong length sets the malformed flag whether or not the timing is set.
 - Strobe rules, once the timing is set. A ``tm_frame`` or ``tm_tti`` in a
   cycle where none is due, or a cycle where one is due and the strobe is
-  low, sets the strobe flag. The engine never moves its timing after the
-  first ``tm_frame``, so a misplaced strobe is otherwise ignored and a
-  missing one is bridged.
+  low, sets the strobe flag. A fault sampled at edge X is an event of
+  cycle X, so the flag is registered at edge X + 1 (Flag timing). The
+  engine never moves its timing after the first ``tm_frame``, so a
+  misplaced strobe is otherwise ignored and a missing one is bridged.
 
 Samples
 -------
@@ -98,15 +101,48 @@ Samples
   26,873, so saturation is never reached by legal inputs.
 - A carrier, or a code slot, that has nothing on air in a TTI contributes
   zero, and a carrier with no code on air sends zero samples.
+- A symbol takes four (16QAM) or six (64QAM) consecutive bits of its
+  physical channel after HS-DSCH interleaving, x1 to x4 or x1 to x6, and
+  the block's constellation version b (TS 25.212, constellation
+  re-arrangement) turns them into the bits i1 q1 i2 q2 (i3 q3) that the
+  mapper reads. i1 (q1) gives the sign of the I (Q) level, 0 positive, and
+  the rest its magnitude.
+
+===  =========================  ===================================
+b    16QAM, i1 q1 i2 q2         64QAM, i1 q1 i2 q2 i3 q3
+===  =========================  ===================================
+0    x1 x2 x3 x4                x1 x2 x3 x4 x5 x6
+1    x3 x4 x1 x2                x5 x6 x3 x4 x1 x2
+2    x1 x2 ~x3 ~x4              x1 x2 x3 x4 ~x5 ~x6
+3    x3 x4 ~x1 ~x2              x5 x6 x3 x4 ~x1 ~x2
+===  =========================  ===================================
+
+=========  ==============  ====================
+magnitude  16QAM, i2 (q2)  64QAM, i2 i3 (q2 q3)
+=========  ==============  ====================
+1          0               01
+3          1               00
+5                          10
+7                          11
+=========  ==============  ====================
+
+The 64QAM rows for b = 1 to 3 and the 64QAM magnitudes are the design's
+and the reference model's. They have not been compared with the printed
+tables of TS 25.212 and TS 25.213.
 
 Fabric stream
 -------------
 
 A word is transferred in every ``fab_clk`` cycle in which ``fab_valid`` and
 ``fab_ready`` are both high. The sender must hold the word while valid is
-high and ready low. ``fab_ready`` is low while either domain is in reset, and
+high and ready low. ``fab_ready`` is low while ``fab_rst_n`` is low, and
 until both sides have finished the reset handshake (at most 8 ``fab_clk``
-cycles after the later reset ends).
+cycles after the later reset ends). After ``rst_n`` falls it stays high
+until the fabric side sees the clk side's request through a two-flop
+synchronizer, so it falls at the second rising ``fab_clk`` edge (the third
+when the synchronizer's first flop misses the first edge). A word taken at
+those edges is dropped with the FIFO. The clk side has lost its timing then
+and takes no packet before the next ``tm_frame``.
 
 Packets
 ~~~~~~~
@@ -140,10 +176,17 @@ user (2)          1       [15:0] Nsys, [31:16] Np1, [47:32] Np2, [51:48] first
                           slot f, [55:52] code count P, [56] modulation
                           (0 16QAM, 1 64QAM), [57] s, [58] r, [60:59] b
 commit (3)        0
-burst (4)         1-255   consecutive words of one stream of one block
+burst (4)         0-255   consecutive words of one stream of one block
 clear (5)         0
 pad (6)           0-255   ignored (release 1.4)
 ================  ======  ======================================================
+
+A burst of length 0 carries no word. A burst of stream 3 that the
+acceptance table below takes is skipped whole with the malformed flag. A
+burst of length 0 of stream 0, 1 or 2 for the
+open build is taken and skipped with no flag, whatever its block and start
+word, and for any other subframe it waits or is dropped as every burst is
+(TTI numbering and acceptance).
 
 A user's physical channel p (0 to P-1) goes on code slot f + p, which uses
 the OVSF code of SF16 number f + p + 1. Bit i of a coded-bit stream is bit
@@ -177,8 +220,11 @@ Descriptors and commit
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The next TTI's descriptors arrive between the start of the TTI before it and
-one slot (71,680 cycles) before its first chip, in this order: carrier
-descriptors, user descriptors, the commit. Each is checked when it arrives.
+one slot (71,680 cycles) before its first chip. Each carrier's descriptor
+comes before the descriptors of its users and the commit comes last, while
+carriers may interleave (carrier 0, a user of carrier 0, carrier 1, a user
+of carrier 0). Each packet is checked when it arrives, against the table
+as it stands.
 
 ==========================================================  ====================
 case                                                        outcome
@@ -194,12 +240,17 @@ Ndata > 64 x min(Nsys, Np1, Np2)                            ignored, malformed
 wrong length for a carrier, user, commit or clear packet    ignored, malformed
 type 0 or 7 to 15, and type 6 before release 1.4            ignored, malformed
 second commit of a TTI                                      ignored, malformed
+burst of stream 3                                           ignored, malformed
 ==========================================================  ====================
 
 Ndata is 1,920 P for 16QAM and 2,880 P for 64QAM. An ignored user descriptor
 leaves its block undescribed, so its codes stay off and its bursts are
-dropped. The commit closes the TTI's descriptor set and starts its build. A
-TTI without a commit goes on air with every code off. The descriptor table
+dropped. The commit closes the TTI's descriptor set and starts its build.
+A TTI committed one slot ahead, with its bursts sent as fast as they are
+taken, builds by its switch point when every block has Np1 and Np2 at most
+Nsys, as TS 25.212's channel coding gives them.
+Longer parity streams need an earlier commit. A TTI without a commit goes
+on air with every code off. The descriptor table
 is frozen from the switch point until it is cleared 32 cycles after the TTI
 starts, so a descriptor or commit that arrives in that interval changes
 nothing and sets the overrun flag.
@@ -236,9 +287,15 @@ streams are merged in need order:
 
 A burst is taken only if its subframe is that of the open build, its block
 is the one being selected, and its start word is the next word expected of
-its stream. Any other burst is dropped at full rate and sets the dropped
-flag. The build is open from the commit until the last TTI-buffer word of
-its last block is written, or until its switch point.
+its stream. A burst of the next block in build order waits at the head of
+the FIFO while the current block is complete at the input, and before the
+build's first block is selected, until selection moves on to that block,
+which then takes or drops it by the rule above. One that arrives while the
+current block still needs words waits only until the words already taken
+have left selection, and is then dropped. Any other burst of stream 0, 1 or
+2 is dropped at full rate and sets the dropped flag. The build is open from the
+commit until the last TTI-buffer word of its last block is written, or
+until its switch point.
 
 A burst of the open build that arrives after the last block's input is
 complete (for example one tagged with a block that has no descriptor) waits
@@ -249,6 +306,16 @@ testbench uses such a burst to measure the build time.
 A build still running at its switch point is aborted: the blocks not yet
 complete go on air with their codes off, the overrun flag is set, and the
 rest of that TTI's bursts are dropped as they come.
+
+Releases 1.0 to 1.4 differ in two ways, both faults that release 1.5
+repairs. The first burst of any later described block waits at the head
+whatever the state of the current block, so a burst sent ahead of its turn
+stops the FIFO until the switch point, and the build is aborted with the
+overrun flag. And a stream whose last selected bits end past a word
+boundary can lose its last staging word when the fabric sends at full
+rate. After the last block the build then never closes and is aborted at
+the switch point. After an earlier block the next block's stream is
+shifted, so its codes carry wrong symbols and no flag is set.
 
 Pad packets
 ~~~~~~~~~~~
@@ -337,8 +404,19 @@ latest    3     the first flop misses the first edge when the new level
 
 A flag therefore never shows sooner than one ``fab_clk`` cycle (12.5 ns)
 after edge E + 1, and always shows within four ``fab_clk`` cycles (50 ns) of
-the start of cycle E. The cycle of a packet's event cannot be seen at the
-ports, so for packets only the four-cycle figure applies.
+the start of cycle E.
+
+The cycle of a packet's event follows from the ``fab_clk`` edge that
+transfers the packet's last word, when nothing waits ahead of it in the
+FIFO and the packet is not held itself. The word reaches the head register
+two ``clk`` edges after the write pointer's synchronizer takes it, so an
+event that the word decides (a header's checks, a clear, a commit) comes in
+the cycle of the third rising ``clk`` edge after that ``fab_clk`` edge, or
+of the fourth where the synchronizer's first flop misses the first. A user
+descriptor's last check and a burst dropped in selection come one cycle
+later. E therefore begins at most five ``clk`` cycles (46.5 ns) after the
+transfer, and the flag shows within 96.5 ns of it, inside eight ``fab_clk``
+cycles.
 
 ``fab_rst_n`` resets the synchronizers and not the flag register. While it
 is asserted ``fab_err`` reads 0000, and a flag set meanwhile, for example at
@@ -365,7 +443,9 @@ reset                   effect
                         on a header. Timing, descriptor table, build and
                         samples go on. A build whose bursts were lost is
                         aborted at its switch point. It must come with the
-                        sender's own reset.
+                        sender's own reset. A packet that the reset cuts is
+                        lost whole and sets no flag, so a cut descriptor
+                        can be sent again.
 both                    Both of the above.
 ======================  ====================================================
 
@@ -373,12 +453,29 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer on its own clock, so the domain leaves reset at the second
 rising edge of its clock after the reset input rises. The first edge at
 which the clk domain samples ``tm_frame`` is therefore the third rising edge
-of ``clk`` after ``rst_n`` rises, and a strobe before it is ignored. The minimum assertion is 2 cycles of the
-reset's own clock (``rst_n`` 19 ns, ``fab_rst_n`` 25 ns). Each side holds
-its request to the other side until the other side has acknowledged it, so
-a short reset still empties both sides of the FIFO. ``fab_ready`` rises at
-most 8 ``fab_clk`` cycles after the later of the two resets is released and
-the handshake is done. In scan mode the synchronizers are bypassed.
+of ``clk`` after ``rst_n`` rises, and a strobe before it is ignored. The
+minimum assertion is 2 cycles of the
+reset's own clock (``rst_n`` 19 ns, ``fab_rst_n`` 25 ns), and ``fab_clk``
+must run at 80 MHz, the period for which the handshake's guard and the
+bounds of this note are derived. Each side holds its request to the other
+side until the other side has acknowledged it, so a short reset still
+empties both sides of the FIFO. ``fab_rst_n`` changes neither the FIFO's
+entries nor its write pointer. The fabric side flushes the pointer once the
+clk side's acknowledge shows that the read side is held, so until then the
+clk side reads on the words written before the reset, and a packet is
+either read whole or cut on the clk side and lost whole. A descriptor that
+the clk side read whole stays in the table, and its copy sent again after
+the reset is refused as a second descriptor (malformed). ``fab_ready``
+rises at most 8 ``fab_clk`` cycles after the later of the two resets is
+released and the handshake is done. In scan mode the synchronizers are
+bypassed.
+
+In releases 1.0 to 1.4 ``fab_rst_n`` clears the FIFO's entries and write
+pointer at its assertion, while the clk side reads on for two to three
+``clk`` cycles until it sees the request. A packet whose last words it has
+not yet read then ends in cleared words: a carrier descriptor goes on air
+with zero gains for its later slots and its copy sent again is refused as
+malformed, and a user descriptor is refused as malformed.
 
 Where requests meet
 -------------------

@@ -74,9 +74,16 @@ L       logic cells  note
 
 L = 5 comes nearest 30,000, but selection then examines only 16 coded bits
 a cycle (a 20-bit window does not divide a 64-bit word), and the slowest
-legal mix (16 blocks of 2 x 43,200 coded bits sent at the latest legal
-commit) needs about 86,000 cycles against the 70,644 between that commit
-and the switch point. L = 6 examines 21.3 coded bits a cycle, takes that
+legal mix needs about 86,000 cycles against the 70,644 between the latest
+legal commit and the switch point. That mix is the slowest one whose
+parity streams are at most Nsys long, as TS 25.212's channel coding gives
+them (Nsys = Np1 = Np2 = C (K + 4) before its first rate-matching stage,
+which punctures parity only): 16 parity-only blocks of 2 x 43,200 coded
+bits sent at the latest legal commit. The interface note accepts parity
+streams up to 43,200 whatever Nsys is, and longer parity streams than
+Nsys need an earlier commit. Sixteen s = 1 blocks with Nsys = Ndata - 64
+and Np1 = Np2 = 43,200, for example, read 1.52 M coded bits and are still
+building at the switch point when committed one slot ahead. L = 6 examines 21.3 coded bits a cycle, takes that
 mix in about 65,000 cycles, builds the full-load TTI in 28,800 cycles, and
 comes within 2.1% of 30,000, so the design uses it. The staging port carries 2 L / 64
 = 0.19 of its cycles at L = 6 and sets no bound below L = 32.
@@ -181,8 +188,9 @@ cycles) ahead, which covers most of the hard-punctured parity at the end of
 a block: the heaviest case, one block of 42,192 bits on fifteen 64QAM codes
 with s = 1, needs about 3,970 selection cycles for the 84,510 parity bits of
 its last 948 collection cycles, so collection waits about 300 cycles in that
-block. The build of the slowest legal mix is bounded by selection, at about
-65,000 cycles (section Lane count).
+block. The build of the slowest legal mix, the slowest under TS 25.212's
+bound on the parity streams, is bounded by selection, at about 65,000
+cycles (section Lane count).
 
 Collection (u_col)
 ~~~~~~~~~~~~~~~~~~
@@ -1172,3 +1180,134 @@ nets_rerouted   40     the 3 spares touch 16 nets (5 head-bit nets, the
 
 A planted fault of the new logic (the pad decode reading a pad as type 7)
 must fail the bench.
+
+Release 1.5: design repairs
+---------------------------
+
+Release 1.5 is release 1.4's function with three repairs of the RTL
+(design review, rows M1, M2 and M4), laid out afresh as release 1.3 was:
+release 1.1's outline, pins and floorplan, with the spare clusters. The
+RTL, model and testbench are release 1.4's patched copy with the patches
+of ``eco/mend/`` applied after release 1.4's. ``rtl/``, ``tb/`` and the
+builds of releases 1.3 and 1.4 stay as they are.
+
+The repairs cannot be made in the metal layers. The FIFO's 1,040 entry
+flops and its write pointer lose their reset, which joins 1,050 reset pins
+to a tie net in place of the fabric reset, and the handshake gains a flop.
+The patched RTL is therefore synthesized in full with release 1.1's
+settings and L = 6 (30,887 logic cells against 30,955 in release 1.3) and
+laid out from the floorplan on.
+
+Pending last word
+~~~~~~~~~~~~~~~~~
+
+Each stream of the packer holds its partial staging word in a packing
+register. When the stream's last selected bits end past a word boundary,
+the take that writes the full word marks the remainder pending, and the
+remainder goes out as the stream's last word in a later cycle without a
+word of its own (a flush), once the write queue has room and no stream of
+lower index is pending. The windows of the stream's last word that come
+after its last selected bit still reach the packer and carry no bit. In
+releases 1.0 to 1.4 each such take wrote the pending flag from its own
+result, which is 0, so the word was lost unless the flush came in that
+same cycle. Whether it came depended on the fabric's rate, since the write
+queue fills when collection's reads take the staging port. The remainder
+then stayed in the packing register, which a block's load does not clear,
+and went at the front of the same stream's first word of the next block.
+
+In release 1.5 a take keeps the pending flag it finds. A stream that has
+delivered its Nt bits takes no more bits until the next block's load, and
+the load waits for the pipeline to empty, which includes every pending
+flush, so a kept flag always ends in its flush and the packing register
+is empty at every load.
+
+Fabric reset of the FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.4 ``fab_rst_n`` cleared every FIFO entry and the
+write pointer at its assertion. The clk side sees the fabric side's request
+only after its two-flop synchronizer, two to three ``clk`` edges later, and
+until then it loads the head register from entries that now read as zero,
+and it synchronizes a Gray-coded pointer that changed in several bits at
+once. In release 1.5 the entries and the write pointer have no reset, and
+the fabric side writes nothing while its request is high. The sequence is:
+
+======================================  =======================================
+step                                    effect
+======================================  =======================================
+``fab_rst_n`` falls                     the fabric side's request rises and
+                                        ``fab_ready`` falls; pointer and
+                                        entries keep their values, and the
+                                        clk side reads on
+clk side sees the request               its read pointer goes to zero, its head
+                                        is dropped and the parser restarts on
+                                        a header; it now holds its read side
+fabric side leaves reset and sees the   the write pointer is flushed to zero
+acknowledge                             in that cycle and the next
+one ``fab_clk`` cycle later             the request falls, and ``fab_ready``
+                                        rises once no other request is high
+clk side sees the request fall          it releases its read side
+======================================  =======================================
+
+The pointer settles a whole ``fab_clk`` cycle (12.5 ns) before the request
+falls, and both cross through two-flop synchronizers, so the clk side sees
+the flushed pointer no later than the fall of the request. A request of the
+clk side (``rst_n``) alone flushes the pointer as before, while the clk
+side is in reset or holds. Power-up needs no reset of the pointer, because
+the clk side holds until the first handshake has flushed it. The crossing
+from the entries to the head register is now qualified without exception,
+since an entry is read only after the synchronized write pointer has
+passed it and no reset changes an entry or the pointer while the read side
+may read. ``fab_ready`` rises one ``fab_clk`` cycle later after
+``fab_rst_n`` than in release 1.4, still inside the interface note's 8.
+
+``rst_n`` still clears the read pointer at its assertion while the fabric
+side reads it for its full flag (review row M5). Until the fabric side
+sees the request, a wrong full flag can only admit words that the same
+reset drops with the FIFO, and the fabric side flushes its write pointer
+before the clk side reads again, so no data is lost that the reset does
+not drop.
+
+Bursts of a later block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.4 the first word of any burst of a later described
+block waited at the head whatever the state of the block being selected,
+so a burst of block 1 inserted among block 0's bursts stopped the FIFO
+until the switch point. In release 1.5 it waits only when it belongs to
+the next block in build order (the first described block before the first
+switch, from the cycle after the commit) and the current block is complete
+at the input, or no block is selected yet, or words already taken are
+still in selection. The last condition is the one that the last block's
+bursts already had: the packer's done flags rise only when the last words
+have left the pipeline, so a burst that arrives just behind the current
+block's last word waits for them instead of being dropped. A held burst
+adds no stall of its own, because the pipeline is in order and a word
+stuck in it already stops every word behind it. Every other burst that
+selection does not take is dropped with the dropped flag.
+
+Layout
+~~~~~~
+
+With release 1.3's settings the first layout of the patched netlist went
+one track over the reduced capacity of one vertical gcell edge at global
+route, below the staging memory's southeast corner, and with a lower Metal4
+reserve alone one horizontal edge beside it. That corner is where the
+memory's pin nets along its read registers meet readout's wires and three
+clock branches that pass the memory's east end from the south, and its
+gcells hold no cell. Release 1.5 holds a 15 um strip along the memory's
+east edge to 35% in global placement and keeps 0.1 of Metal4's tracks for
+detailed routing (``flow/mend.mk``). The run records of runs 44 and 45
+give the layouts.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hstx_mend.toml`` is release 1.3's configuration on release 1.5's
+build: the locked limits unchanged, the die-area goal, and a frozen table
+that holds ports, pins, pin order and outline to release 1.1's final DEF.
+Its crossing entry for the FIFO gives the reason that the repair makes
+true. Three planted faults, each undoing one repair in the patched copy,
+must fail the bench. The bench runs that the repairs add (``eco/mend/``)
+must fail on release 1.4's RTL, which ``make mend-bench-trial
+VARIANT=mend`` checks.
