@@ -14,7 +14,8 @@ reach = float(check[check.index("--reach") + 1])
 used_file = check[check.index("--used") + 1] if "--used" in check else None
 text = open(def_file).read()
 units, components, nets = read_def(def_file)
-PLACEMENT = r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)"
+# Cells that repair inserted carry a SOURCE attribute ahead of their placement.
+PLACEMENT = r"(?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)"
 
 # A spare flop of the first cluster, its hold tie, another tie of the same cluster, and a logic cell.
 flop = next(name for name, c in sorted(components.items()) if SPARE.match(name) and c[0] == "sg13g2_sdfrbpq_1")
@@ -22,7 +23,11 @@ cluster = SPARE.match(flop).group(1)
 hold_nets = {net: pins for net, pins in nets.items() if any(SPARE.match(i) and "_hold" in i for i, _ in pins)}
 flop_net = next(net for net, pins in hold_nets.items() if (flop, "D") in pins)
 other_net = next(net for net, pins in hold_nets.items() if net != flop_net and f"spare_{cluster}_hold" in net)
-logic_net = re.search(r"\n\s*- (\S+) \( (?!spare_)(\S+) \S+ \) \( (?!spare_)(\S+) (\S+) \)", text[text.index("\nNETS"):])
+# The logic cell is one of synthesis, since the reach is judged on those and repair's buffers are not.
+inserted = set(re.findall(r"\n\s*- (\S+) \S+ \+ SOURCE ", text[:text.index("\nNETS")]))
+logic_net = next((found for found in re.finditer(r"\n\s*- (\S+) \( (?!spare_)(\S+) \S+ \) \( (?!spare_)(\S+) (\S+) \)",
+                                                 text[text.index("\nNETS"):])
+                  if found.group(3) not in inserted), None)
 if not logic_net:
     sys.exit("spare-check-trial: no logic net found")
 logic_load, logic_pin = logic_net.group(3), logic_net.group(4)

@@ -187,6 +187,12 @@ Records:
   the stage's trials and the masks. Run 42 is its record run, and run 43
   the release run. ``pad-eco.png`` shows the used spares and the rerouted
   nets of run 42's layout (``make pad-picture VARIANT=pad``).
+- Run 44: release 1.5's layout trials, the global route at the staging
+  memory's southeast corner and the settings that cleared it, with the
+  layout's figures. Run 45 is its record run, with the spare check's trial
+  mended, and run 46 the release run. ``mend-layout.png`` shows run 45's
+  final layout with its spare clusters (``make spare-picture
+  VARIANT=mend``).
 
 ``compact-routed.png`` (cells by unit) and ``compact-congestion.png`` (the
 viewer's routing heat map) are of run 28's final layout.

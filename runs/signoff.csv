@@ -62,6 +62,27 @@ hstx-flag,setup_slack_ns,0.726967
 hstx-flag,synth_cells,33261
 hstx-flag,timed_endpoints,58631
 hstx-flag,wire_length_um,3.44736e+06
+hstx-mend,bench_build_cycles,28889
+hstx-mend,bench_lanes,6
+hstx-mend,bench_latency_max_cycles,6
+hstx-mend,bench_latency_min_cycles,6
+hstx-mend,bench_power_from_ns,1.33378e+06
+hstx-mend,bench_power_to_ns,3.33365e+06
+hstx-mend,build_efficiency,1.00309
+hstx-mend,cell_area_um2,1.0072e+06
+hstx-mend,core_area_um2,3.7228e+06
+hstx-mend,die_area_um2,3.8143e+06
+hstx-mend,excepted_endpoints,182
+hstx-mend,exceptions,12
+hstx-mend,hold_slack_ns,0.052601
+hstx-mend,latency_spread_cycles,0
+hstx-mend,max_delays_ns,9.3
+hstx-mend,period_ns,9.3
+hstx-mend,power_mw,7.54407
+hstx-mend,setup_slack_ns,0.773883
+hstx-mend,synth_cells,33204
+hstx-mend,timed_endpoints,56535
+hstx-mend,wire_length_um,3.50779e+06
 hstx-pad,bench_build_cycles,28889
 hstx-pad,bench_lanes,6
 hstx-pad,bench_latency_max_cycles,6
