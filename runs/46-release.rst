@@ -13,7 +13,7 @@ passed.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock in the clone, so nothing was compared)
    PASS  rebuilt      6 of 6 items passed, 3 s
    PASS  frozen       4 of 4 items passed, 506 s
    PASS  bench        16 of 16 items passed, 906 s
