@@ -8,7 +8,7 @@ specification. Each row gives the failing case, its severity, the fix (or
 the reason for none) and the run or test that covers it. The status column
 says whether that run exists and passes at the commit named in the README.
 The rows of each table carry a prefix of their own (R, S, L, C, K, D, E,
-G, F, H, SP, P, B, J, M), which the other documents use to name them.
+G, F, H, SP, P, B, J, M, N), which the other documents use to name them.
 
 First review
 ------------
@@ -1396,3 +1396,29 @@ Findings from reading release 1.4
        the release and on release 1.5's patched copy.
      - ``make ci``
      - passes
+
+Findings from reading release 1.5
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - N1
+     - Release 1.5's interface and integration notes said that every packet
+       cut by ``fab_rst_n`` is lost whole. A burst's payload words go to
+       selection as the clk side reads them, so the words taken before the
+       reset stay in the block, and a copy sent again from the burst's
+       start word is then dropped and the build aborted at its switch
+       point, as the notes' older rule for lost bursts gives.
+     - minor
+     - The notes say it of descriptors, commits and clears, and give a cut
+       burst's outcome (interface note, Resets). The design is unchanged.
+     - the sections named; no bench run cuts a burst before its last word
+     - documents corrected; the burst's outcome is not run

@@ -443,9 +443,18 @@ reset                   effect
                         on a header. Timing, descriptor table, build and
                         samples go on. A build whose bursts were lost is
                         aborted at its switch point. It must come with the
-                        sender's own reset. A packet that the reset cuts is
-                        lost whole and sets no flag, so a cut descriptor
-                        can be sent again.
+                        sender's own reset. A descriptor, commit or clear
+                        that the reset cuts is lost whole and sets no flag,
+                        so it can be sent again. The words of a burst that
+                        selection took before the reset stay in its block.
+                        If the rest are lost (with no flag), a copy sent
+                        again from the same start word is dropped with the
+                        dropped flag, as are the block's later bursts, and
+                        the build is aborted at its switch point. Only if
+                        selection took none of its words, for example while
+                        it waited at the head of the FIFO, is the burst
+                        lost whole, and its copy is then taken or dropped
+                        as the burst would have been.
 both                    Both of the above.
 ======================  ====================================================
 
@@ -462,10 +471,12 @@ side until the other side has acknowledged it, so a short reset still
 empties both sides of the FIFO. ``fab_rst_n`` changes neither the FIFO's
 entries nor its write pointer. The fabric side flushes the pointer once the
 clk side's acknowledge shows that the read side is held, so until then the
-clk side reads on the words written before the reset, and a packet is
-either read whole or cut on the clk side and lost whole. A descriptor that
-the clk side read whole stays in the table, and its copy sent again after
-the reset is refused as a second descriptor (malformed). ``fab_ready``
+clk side reads on the words written before the reset, and a descriptor,
+commit or clear is either read whole or cut on the clk side and lost whole.
+A burst's payload words go to selection as they are read, so a cut burst
+ends as the ``fab_rst_n`` row gives. A descriptor that the clk side read
+whole stays in the table, and its copy sent again after the reset is
+refused as a second descriptor (malformed). ``fab_ready``
 rises at most 8 ``fab_clk`` cycles after the later of the two resets is
 released and the handshake is done. In scan mode the synchronizers are
 bypassed.
