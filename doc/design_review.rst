@@ -1412,13 +1412,11 @@ Findings from reading release 1.5
      - status
    * - N1
      - Release 1.5's interface and integration notes said that every packet
-       cut by ``fab_rst_n`` is lost whole. A burst's payload words go to
-       selection as the clk side reads them, so the words taken before the
-       reset stay in the block, and a copy sent again from the burst's
-       start word is then dropped and the build aborted at its switch
-       point, as the notes' older rule for lost bursts gives.
+       cut by ``fab_rst_n`` is lost whole, which a burst is not once
+       selection has taken some of its words.
      - minor
-     - The notes say it of descriptors, commits and clears, and give a cut
-       burst's outcome (interface note, Resets). The design is unchanged.
+     - The notes say it of descriptors, commits and clears, and the
+       interface note (Resets) gives a cut burst's outcome. The design is
+       unchanged.
      - the sections named; no bench run cuts a burst before its last word
      - documents corrected; the burst's outcome is not run
